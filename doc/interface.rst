@@ -1,0 +1,216 @@
+===================================
+Bolsover-CAD Interface Specification
+===================================
+
+1. Ports of ``cad_top``
+=======================
+
+1.1 Lanes
+---------
+
+Each port *P* (0 to 3) has four lanes *L* (0 to 3) on the north edge, lanes 0
+to 3 from west to east above the partition. The lane signals are listed in the
+following table. They change 0.1 to 1.0 ns after the rising edge of the lane
+clock at the pin.
+
+=========================  =====  =====  =======================================
+Port                       Dir    Width  Description
+=========================  =====  =====  =======================================
+``p<P>_l<L>_rx_clk``       in     1      Recovered lane clock, 390.625 MHz
+``p<P>_l<L>_rx_rst_n``     in     1      Lane reset, active low, asynchronous
+``p<P>_l<L>_rx_block``     in     66     Block, sync header in bits 65:64
+``p<P>_l<L>_rx_valid``     in     1      Block valid on this edge
+=========================  =====  =====  =======================================
+
+1.2 Target output
+-----------------
+
+Each port has a target output on the east edge, port 0 northmost. A beat
+transfers on a rising ``core_clk`` edge with ``tgt_valid`` and ``tgt_ready``
+both high. ``tgt_valid`` never falls and the beat never changes until it has
+transferred. Outputs are valid 0.4 ns after the clock, and ``tgt_ready`` is
+sampled with 0.45 ns of input delay.
+
+=====================  =====  =====  ===========================================
+Port                   Dir    Width  Description
+=====================  =====  =====  ===========================================
+``p<P>_tgt_data``      out    128    Target beat, byte *j* in bits 8j+7:8j
+``p<P>_tgt_be``        out    16     Byte enables
+``p<P>_tgt_valid``     out    1      Beat valid
+``p<P>_tgt_ready``     in     1      Receiver ready
+=====================  =====  =====  ===========================================
+
+1.3 AXI4 read master
+--------------------
+
+The reference store is read through an AXI4 read master on the south edge,
+clocked by ``core_clk``. Every burst is an INCR burst of four 16-byte beats
+(``axi_arlen`` 3, ``axi_arsize`` 4, ``axi_arburst`` 1) at a 64-byte aligned
+address, with the miss-table entry as ``axi_arid``. R beats of different IDs
+may interleave. A response other than OKAY on any beat of a burst is an error
+for the whole line. Inputs have 0.5 ns of input delay and outputs are valid
+0.45 ns after the clock. ``axi_arvalid`` and ``axi_rready`` are low from the
+assertion of ``core_rst_n`` until after its release.
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+``axi_arid``        out    4      Miss-table entry
+``axi_araddr``      out    40     Line address (bits 5:0 zero)
+``axi_arlen``       out    8      3
+``axi_arsize``      out    3      4
+``axi_arburst``     out    2      1 (INCR)
+``axi_arvalid``     out    1      Address valid
+``axi_arready``     in     1      Address ready
+``axi_rid``         in     4      Read ID
+``axi_rdata``       in     128    Read data
+``axi_rresp``       in     2      Read response
+``axi_rlast``       in     1      Last beat of the burst
+``axi_rvalid``      in     1      Read valid
+``axi_rready``      out    1      Read ready
+==================  =====  =====  ===============================================
+
+1.4 APB
+-------
+
+The register file is an APB slave on the west edge, clocked by ``apb_clk``.
+Inputs have 4 ns of input delay and outputs are valid 4 ns after the clock.
+Every access is extended by ``apb_pready`` while it crosses into the core
+domain and back. ``apb_paddr`` bits 1:0 are ignored.
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+``apb_clk``         in     1      APB clock, 100 MHz
+``apb_rst_n``       in     1      APB reset, active low, asynchronous
+``apb_psel``        in     1      Select
+``apb_penable``     in     1      Enable
+``apb_pwrite``      in     1      Write
+``apb_paddr``       in     12     Byte address
+``apb_pwdata``      in     32     Write data
+``apb_prdata``      out    32     Read data
+``apb_pready``      out    1      Ready
+``apb_pslverr``     out    1      Error: unmapped address
+==================  =====  =====  ===============================================
+
+1.5 Core clock and test
+-----------------------
+
+The core clock and test pins are at the southwest corner.
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Description
+==================  =====  =====  ===============================================
+``core_clk``        in     1      Core clock, 1.0 GHz
+``core_rst_n``      in     1      Core reset, active low, asynchronous
+``scan_clk``        in     1      Scan shift clock, 100 MHz
+``scan_mode``       in     1      1 in scan shift: clocks from ``scan_clk``
+``scan_en``         in     1      1 in scan shift
+``scan_in``         in     36     Chain inputs; partition *P* chains at 8P+c
+``scan_out``        out    36     Chain outputs; top chains 32 to 35
+==================  =====  =====  ===============================================
+
+2. Ports of ``cad_port``
+========================
+
+The partition's lane ports are the top's lane ports of its port, without the
+``p<P>_`` prefix. All other partition signals are clocked by ``core_clk`` and
+registered on both sides of the boundary. The south-edge signals are listed
+in the following table.
+
+=================  =====  =====  ==================================================
+Port               Dir    Width  Description
+=================  =====  =====  ==================================================
+``core_clk``       in     1      Core clock, from the top's root mux
+``core_rst_n``     in     1      Core reset, synchronous, from the top's reset pipeline
+``req_valid``      out    1      Cache request
+``req_addr``       out    36     Beat address (byte address bits 39:4)
+``req_tag``        out    5      ROB entry of the request
+``req_credit``     in     1      One request credit returned (8 after reset)
+``ret_valid``      in     1      Cache return
+``ret_tag``        in     5      ROB entry
+``ret_data``       in     128    Beat data
+``ret_err``        in     1      AXI error on the line
+``tgt_data``       out    128    Target beat
+``tgt_be``         out    16     Byte enables
+``tgt_valid``      out    1      Beat valid
+``tgt_credit``     in     1      One target credit returned (6 after reset)
+``reg_valid``      in     1      Register access, one cycle
+``reg_write``      in     1      Write
+``reg_addr``       in     6      Word address within the port
+``reg_wdata``      in     32     Write data
+``reg_rdata``      out    32     Read data, with ``reg_ready``
+``reg_ready``      out    1      Access done, one cycle
+``scan_clk``       in     1      Scan clock for the lane clock muxes
+``scan_mode``      in     1      Scan mode
+``scan_en``        in     1      Scan enable
+``scan_in``        in     8      Chains 0 to 3 (lanes), 4 to 7 (core)
+``scan_out``       out    8      Chain outputs
+=================  =====  =====  ==================================================
+
+A partition sends a request only while it holds a request credit, and the top
+returns exactly one return for each request. Returns of different entries
+come in any order. A partition sends a target beat only while it holds a
+target credit.
+
+3. Registers
+============
+
+3.1 Map
+-------
+
+All registers are 32 bits wide. Global registers are at 0x000 to 0x0FF and
+port *P* has its registers at 0x100 x (*P* + 1). An access to any other address
+completes with ``apb_pslverr`` high, reads 0 and writes nothing. Writes to
+read-only registers are ignored. Counters are 32 bits, wrap, and clear with
+``core_rst_n``. The global registers are listed in the following table.
+
+=======  ====================  ======  ==========  =====================================================
+Offset   Register              Access  Reset       Fields
+=======  ====================  ======  ==========  =====================================================
+0x000    ``ID``                RO      0x0CAD0001  Block identifier
+0x004    ``CONFIG``            RO      see fields  4:0 ``ROB_DEPTH``, 11:8 ports (4), 20:16 miss entries (16)
+0x008    ``CONTROL``           RW      0           0 ``INVALIDATE``: write 1 to start a walk; reads 1 while it runs
+0x00C    ``STATUS``            RO      0           0 walk busy, 12:8 miss entries in use
+0x010    ``HIT_COUNT``         RO      0           Requests that hit
+0x014    ``MISS_COUNT``        RO      0           Requests that missed
+0x018    ``AXI_ERROR_COUNT``   RO      0           Bursts with an error response
+0x01C    ``SCRATCH``           RW      0           No function
+=======  ====================  ======  ==========  =====================================================
+
+The port registers are listed in the following table. Offsets are from the
+port's base.
+
+=======  ====================  ======  ==========  =====================================================
+Offset   Register              Access  Reset       Fields
+=======  ====================  ======  ==========  =====================================================
+0x00     ``PORT_CONTROL``      RW      1           0 ``ENABLE``
+0x04     ``PORT_STATUS``       RO/W1C  0           0 ``ALIGNED``, 1 ``IN_FRAME`` (read only); sticky, write 1
+                                                   to clear: 8 ``BLOCK_ERROR``, 9 ``ALIGN_LOSS``,
+                                                   10 ``OVERFLOW``, 11 ``FORMAT_ERROR``,
+                                                   12 ``LENGTH_ERROR``, 13 ``AXI_ERROR``
+0x08     ``FRAME_COUNT``       RO      0           Frames closed by an end record
+0x0C     ``ABORT_COUNT``       RO      0           Frames aborted
+0x10     ``BEAT_COUNT``        RO      0           Target beats sent
+=======  ====================  ======  ==========  =====================================================
+
+3.2 Port enable
+---------------
+
+When ``ENABLE`` is cleared, the port finishes a frame in progress and then
+discards its input, frame starts included, until ``ENABLE`` is set again.
+Alignment is kept. A write to a running port reaches it a few core cycles
+after the APB access completes, and its order against the traffic is free.
+
+4. Where requests meet
+======================
+
+The outcomes where requests meet on one address or resource are listed in the
+following table.
+
+=============================================  =================================================
+Case                                           Outcome
+=============================================  =================================================
+Read and write of one window address           The read takes the forwarded beat
+APB write to a running port                    Applied at the next core cycle after the crossing
+=============================================  =================================================

@@ -247,6 +247,7 @@ module cad_port
   cad_rob u_rob (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .alloc_valid  (alloc_valid),
     .alloc_entry  (alloc_entry),
     .alloc_ready  (alloc_ready),

@@ -60,12 +60,22 @@ module cad_clk_rst
   // identical chains.
   logic [PORTS:0] pipe_out_n;
 
+  // The chains clear from the pin as the synchronizer does, so that no unit
+  // leaves a random power-up state with its reset seemingly released.
+  logic pipe_clear_n;
+
+  assign pipe_clear_n = core_rst_n | scan_mode;
+
   for (genvar dest = 0; dest <= PORTS; dest++) begin : g_pipe
     logic [PIPE_STAGES-1:0] stage_q;
 
     (* keep *)
-    always_ff @(posedge core_clk_root) begin
-      stage_q <= {stage_q[PIPE_STAGES-2:0], core_sync_n};
+    always_ff @(posedge core_clk_root or negedge pipe_clear_n) begin
+      if (!pipe_clear_n) begin
+        stage_q <= '0;
+      end else begin
+        stage_q <= {stage_q[PIPE_STAGES-2:0], core_sync_n};
+      end
     end
 
     assign pipe_out_n[dest] = stage_q[PIPE_STAGES-1] | scan_mode;

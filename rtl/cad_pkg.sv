@@ -3,7 +3,7 @@
 // ============================================================================
 
 `ifndef CAD_ROB_DEPTH
-`define CAD_ROB_DEPTH 16
+`define CAD_ROB_DEPTH 12
 `endif
 
 package cad_pkg;

@@ -26,7 +26,7 @@ module cad_regs
   input  logic [PORTS-1:0]       port_reg_ready,
   output logic                   inval_start,
   input  logic                   inval_busy,
-  input  logic                   hit_event,
+  input  logic [3:0]             hit_event,
   input  logic                   miss_event,
   input  logic                   axi_error_event,
   input  logic [4:0]             miss_entries_used
@@ -290,7 +290,7 @@ module cad_regs
   // Global registers
   // ===========================================================================
   logic        inval_busy_q;
-  logic        hit_q;
+  logic [3:0]  hit_q;
   logic        miss_q;
   logic        axi_error_q;
   logic [4:0]  entries_used_q;
@@ -304,7 +304,7 @@ module cad_regs
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       inval_busy_q   <= 1'b0;
-      hit_q          <= 1'b0;
+      hit_q          <= '0;
       miss_q         <= 1'b0;
       axi_error_q    <= 1'b0;
       entries_used_q <= '0;
@@ -339,7 +339,7 @@ module cad_regs
       miss_count_q      <= '0;
       axi_error_count_q <= '0;
     end else begin
-      hit_count_q       <= hit_count_q + 32'(hit_q);
+      hit_count_q       <= hit_count_q + 32'(hit_q[0]) + 32'(hit_q[1]) + 32'(hit_q[2]) + 32'(hit_q[3]);
       miss_count_q      <= miss_count_q + 32'(miss_q);
       axi_error_count_q <= axi_error_count_q + 32'(axi_error_q);
     end

@@ -366,12 +366,278 @@ module cad_top
   // ---------------------------------------------------------------------------
   logic       inval_start;
   logic       inval_busy;
-  logic       hit_event;
+  logic [3:0] hit_event;
   logic       miss_event;
   logic       axi_error_event;
   logic [4:0] miss_entries_used;
 
   // CACHE-UNITS-BEGIN
+  logic [3:0]         issue_valid;
+  logic [3:0]         issue_lookup;
+  logic [3:0]         issue_follow;
+  logic [3:0]         issue_replay;
+  logic [3:0][35:0]   issue_addr;
+  logic [3:0][4:0]    issue_tag;
+  logic [3:0]         issue_way;
+  logic [3:0]         issue_err;
+  logic               tag_busy;
+
+  logic [3:0]         hit_valid;
+  logic [3:0]         hit_hit;
+  logic [3:0]         hit_lookup;
+  logic [3:0]         hit_follow;
+  logic [3:0]         reuse_valid;
+  logic [3:0][33:0]   reuse_line;
+  logic [3:0]         reuse_way;
+  logic [3:0]         hit_replay;
+  logic [3:0][35:0]   hit_addr;
+  logic [3:0][4:0]    hit_tag;
+  logic [3:0]         hit_way;
+  logic [3:0]         hit_err;
+  logic [3:0]         hit_port_event;
+
+  logic [1:0]         miss_valid;
+  logic [1:0][1:0]    miss_port;
+  logic [1:0][35:0]   miss_addr;
+  logic [1:0][4:0]    miss_tag;
+  logic [1:0][1:0]    miss_way_valid;
+  logic [1:0]         miss_victim;
+  logic [3:0]         miss_accept;
+  logic [1:0]         reject_valid;
+  logic [1:0][1:0]    reject_port;
+  logic [1:0][35:0]   reject_addr;
+  logic [1:0][4:0]    reject_tag;
+  logic               alloc_valid;
+  logic [7:0]         alloc_set;
+  logic               alloc_way;
+
+  logic [15:0]        fill_valid;
+  logic [15:0][7:0]   fill_set;
+  logic [15:0]        fill_way;
+  logic               tagw_valid;
+  logic [7:0]         tagw_set;
+  logic               tagw_way;
+  logic [25:0]        tagw_tag;
+  logic               tagw_install;
+
+  logic               fill_head_valid;
+  logic [2:0]         fill_head_bank;
+  logic [7:0]         fill_head_row;
+  logic [127:0]       fill_head_data;
+  logic               fill_write;
+  logic               fill_block_valid;
+  logic [2:0]         fill_block_bank;
+
+  logic               replay_valid;
+  logic [1:0]         replay_port;
+  logic [35:0]        replay_addr;
+  logic [4:0]         replay_tag;
+  logic               replay_way;
+  logic               replay_err;
+  logic               replay_accept;
+
+  logic [7:0]         bank_valid;
+  logic [7:0][1:0]    bank_port;
+  logic [7:0][4:0]    bank_tag;
+  logic [7:0]         bank_err;
+  logic [7:0][127:0]  bank_data;
+
+  // The event counter takes one hit per cycle
+  assign hit_event = hit_port_event;
+
+  cad_req_xbar u_req_xbar (
+    .clk              (core_clk_root),
+    .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
+    .req_valid        (port_req_valid),
+    .req_addr         (port_req_addr),
+    .req_tag          (port_req_tag),
+    .req_credit       (port_req_credit),
+    .tag_busy         (tag_busy),
+    .inval_start      (inval_start),
+    .inval_busy       (inval_busy),
+    .issue_valid      (issue_valid),
+    .issue_lookup     (issue_lookup),
+    .issue_follow     (issue_follow),
+    .issue_replay     (issue_replay),
+    .issue_addr       (issue_addr),
+    .issue_tag        (issue_tag),
+    .issue_way        (issue_way),
+    .issue_err        (issue_err),
+    .hit_valid        (hit_valid),
+    .hit_hit          (hit_hit),
+    .hit_lookup       (hit_lookup),
+    .hit_follow       (hit_follow),
+    .hit_tag          (hit_tag),
+    .hit_replay       (hit_replay),
+    .hit_addr         (hit_addr),
+    .hit_way          (hit_way),
+    .miss_accept      (miss_accept),
+    .reject_valid     (reject_valid),
+    .reject_port      (reject_port),
+    .reject_addr      (reject_addr),
+    .reject_tag       (reject_tag),
+    .alloc_valid      (alloc_valid),
+    .alloc_set        (alloc_set),
+    .alloc_way        (alloc_way),
+    .tagw_valid       (tagw_valid),
+    .tagw_set         (tagw_set),
+    .fill_block_valid (fill_block_valid),
+    .fill_block_bank  (fill_block_bank),
+    .replay_valid     (replay_valid),
+    .replay_port      (replay_port),
+    .replay_addr      (replay_addr),
+    .replay_tag       (replay_tag),
+    .replay_way       (replay_way),
+    .replay_err       (replay_err),
+    .replay_accept    (replay_accept),
+    .reuse_valid      (reuse_valid),
+    .reuse_line       (reuse_line),
+    .reuse_way        (reuse_way),
+    .ret_valid        (port_ret_valid),
+    .ret_tag          (port_ret_tag)
+  );
+
+  cad_tags u_tags (
+    .clk            (core_clk_root),
+    .rst_n          (top_rst_n),
+    .issue_valid    (issue_valid),
+    .issue_lookup   (issue_lookup),
+    .issue_follow   (issue_follow),
+    .issue_replay   (issue_replay),
+    .issue_addr     (issue_addr),
+    .issue_tag      (issue_tag),
+    .issue_way      (issue_way),
+    .issue_err      (issue_err),
+    .tag_busy       (tag_busy),
+    .inval_start    (inval_start),
+    .inval_busy     (inval_busy),
+    .tagw_valid     (tagw_valid),
+    .tagw_set       (tagw_set),
+    .tagw_way       (tagw_way),
+    .tagw_tag       (tagw_tag),
+    .tagw_install   (tagw_install),
+    .fill_valid     (fill_valid),
+    .fill_set       (fill_set),
+    .fill_way       (fill_way),
+    .reuse_valid    (reuse_valid),
+    .reuse_line     (reuse_line),
+    .reuse_way      (reuse_way),
+    .alloc_valid    (alloc_valid),
+    .alloc_set      (alloc_set),
+    .alloc_way      (alloc_way),
+    .hit_valid      (hit_valid),
+    .hit_hit        (hit_hit),
+    .hit_lookup     (hit_lookup),
+    .hit_follow     (hit_follow),
+    .hit_replay     (hit_replay),
+    .hit_addr       (hit_addr),
+    .hit_tag        (hit_tag),
+    .hit_way        (hit_way),
+    .hit_err        (hit_err),
+    .miss_valid     (miss_valid),
+    .miss_port      (miss_port),
+    .miss_addr      (miss_addr),
+    .miss_tag       (miss_tag),
+    .miss_way_valid (miss_way_valid),
+    .miss_victim    (miss_victim),
+    .hit_event      (hit_port_event)
+  );
+
+  cad_banks u_banks (
+    .clk        (core_clk_root),
+    .rst_n      (top_rst_n),
+    .hit_valid  (hit_valid),
+    .hit_hit    (hit_hit),
+    .hit_addr   (hit_addr),
+    .hit_tag    (hit_tag),
+    .hit_way    (hit_way),
+    .hit_err    (hit_err),
+    .fill_valid (fill_head_valid),
+    .fill_bank  (fill_head_bank),
+    .fill_row   (fill_head_row),
+    .fill_data  (fill_head_data),
+    .fill_write (fill_write),
+    .bank_valid (bank_valid),
+    .bank_port  (bank_port),
+    .bank_tag   (bank_tag),
+    .bank_err   (bank_err),
+    .bank_data  (bank_data)
+  );
+
+  cad_ret_xbar u_ret_xbar (
+    .clk        (core_clk_root),
+    .rst_n      (top_rst_n),
+    .bank_valid (bank_valid),
+    .bank_port  (bank_port),
+    .bank_tag   (bank_tag),
+    .bank_err   (bank_err),
+    .bank_data  (bank_data),
+    .ret_valid  (port_ret_valid),
+    .ret_tag    (port_ret_tag),
+    .ret_data   (port_ret_data),
+    .ret_err    (port_ret_err)
+  );
+
+  cad_miss u_miss (
+    .clk               (core_clk_root),
+    .rst_n             (top_rst_n),
+    .scan_en           (scan_en),
+    .axi_rst_async_n   (axi_rst_async_n),
+    .miss_valid        (miss_valid),
+    .miss_port         (miss_port),
+    .miss_addr         (miss_addr),
+    .miss_tag          (miss_tag),
+    .miss_way_valid    (miss_way_valid),
+    .miss_victim       (miss_victim),
+    .miss_accept       (miss_accept),
+    .reject_valid      (reject_valid),
+    .reject_port       (reject_port),
+    .reject_addr       (reject_addr),
+    .reject_tag        (reject_tag),
+    .alloc_valid       (alloc_valid),
+    .alloc_set         (alloc_set),
+    .alloc_way         (alloc_way),
+    .fill_valid        (fill_valid),
+    .fill_set          (fill_set),
+    .fill_way          (fill_way),
+    .tagw_valid        (tagw_valid),
+    .tagw_set          (tagw_set),
+    .tagw_way          (tagw_way),
+    .tagw_tag          (tagw_tag),
+    .tagw_install      (tagw_install),
+    .fill_head_valid   (fill_head_valid),
+    .fill_head_bank    (fill_head_bank),
+    .fill_head_row     (fill_head_row),
+    .fill_head_data    (fill_head_data),
+    .fill_write        (fill_write),
+    .fill_block_valid  (fill_block_valid),
+    .fill_block_bank   (fill_block_bank),
+    .replay_valid      (replay_valid),
+    .replay_port       (replay_port),
+    .replay_addr       (replay_addr),
+    .replay_tag        (replay_tag),
+    .replay_way        (replay_way),
+    .replay_err        (replay_err),
+    .replay_accept     (replay_accept),
+    .inval_start       (inval_start),
+    .miss_event        (miss_event),
+    .axi_error_event   (axi_error_event),
+    .miss_entries_used (miss_entries_used),
+    .axi_arid          (axi_arid),
+    .axi_araddr        (axi_araddr),
+    .axi_arlen         (axi_arlen),
+    .axi_arsize        (axi_arsize),
+    .axi_arburst       (axi_arburst),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_rid           (axi_rid),
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp),
+    .axi_rlast         (axi_rlast),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rready        (axi_rready)
+  );
   // CACHE-UNITS-END
 
   // ---------------------------------------------------------------------------

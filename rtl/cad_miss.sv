@@ -1,0 +1,630 @@
+// ============================================================================
+// cad_miss.sv  Miss table, fill FIFO and AXI4 read master
+// ============================================================================
+
+module cad_miss (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  axi_rst_async_n,
+
+  input  logic [1:0]            miss_valid,
+  input  logic [1:0][1:0]       miss_port,
+  input  logic [1:0][35:0]      miss_addr,
+  input  logic [1:0][4:0]       miss_tag,
+  input  logic [1:0][1:0]       miss_way_valid,
+  input  logic [1:0]            miss_victim,
+
+  output logic [3:0]            miss_accept,
+  output logic [1:0]            reject_valid,
+  output logic [1:0][1:0]       reject_port,
+  output logic [1:0][35:0]      reject_addr,
+  output logic [1:0][4:0]       reject_tag,
+  output logic                  alloc_valid,
+  output logic [7:0]            alloc_set,
+  output logic                  alloc_way,
+
+  output logic [15:0]           fill_valid,
+  output logic [15:0][7:0]      fill_set,
+  output logic [15:0]           fill_way,
+
+  output logic                  tagw_valid,
+  output logic [7:0]            tagw_set,
+  output logic                  tagw_way,
+  output logic [25:0]           tagw_tag,
+  output logic                  tagw_install,
+
+  output logic                  fill_head_valid,
+  output logic [2:0]            fill_head_bank,
+  output logic [7:0]            fill_head_row,
+  output logic [127:0]          fill_head_data,
+  input  logic                  fill_write,
+  output logic                  fill_block_valid,
+  output logic [2:0]            fill_block_bank,
+
+  output logic                  replay_valid,
+  output logic [1:0]            replay_port,
+  output logic [35:0]           replay_addr,
+  output logic [4:0]            replay_tag,
+  output logic                  replay_way,
+  output logic                  replay_err,
+  input  logic                  replay_accept,
+
+  input  logic                  inval_start,
+  output logic                  miss_event,
+  output logic                  axi_error_event,
+  output logic [4:0]            miss_entries_used,
+
+  output logic [3:0]            axi_arid,
+  output logic [39:0]           axi_araddr,
+  output logic [7:0]            axi_arlen,
+  output logic [2:0]            axi_arsize,
+  output logic [1:0]            axi_arburst,
+  output logic                  axi_arvalid,
+  input  logic                  axi_arready,
+  input  logic [3:0]            axi_rid,
+  input  logic [127:0]          axi_rdata,
+  input  logic [1:0]            axi_rresp,
+  input  logic                  axi_rlast,
+  input  logic                  axi_rvalid,
+  output logic                  axi_rready
+);
+
+  // ==========================================================================
+  // Miss table
+  // ==========================================================================
+  logic [15:0]           entry_valid;
+  logic [15:0]           entry_replay;
+  logic [33:0]           entry_line [16];
+  logic                  entry_way [16];
+  logic [15:0]           entry_ar_pending;
+  logic [15:0][2:0]      entry_received;
+  logic [15:0][2:0]      entry_written;
+  logic [15:0]           entry_err;
+  logic [15:0]           entry_noinstall;
+  logic [15:0]           entry_tag_pending;
+  logic [15:0][2:0]      entry_count;
+  logic [15:0][1:0]      entry_head;
+  logic [8:0]            entry_waiter [16][4];
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      fill_valid[e] = entry_valid[e] && !entry_replay[e];
+      fill_set[e]   = entry_line[e][7:0];
+      fill_way[e]   = entry_way[e];
+    end
+  end
+
+  // ==========================================================================
+  // Miss decision, one per cycle, in two stages
+  // ==========================================================================
+  // The first stage picks one candidate and compares its line with every
+  // entry. The second decides against the table as it stands then, so an
+  // entry allocated by the decision just before is matched by a bypass.
+  logic        miss_turn;
+  logic        chosen;
+  logic [33:0] chosen_line;
+  logic [15:0] chosen_match;
+
+  always_comb begin
+    if (miss_valid[0] && miss_valid[1]) begin
+      chosen = miss_turn;
+    end else begin
+      chosen = miss_valid[1];
+    end
+    chosen_line = miss_addr[chosen][35:2];
+    for (int e = 0; e < 16; e++) begin
+      chosen_match[e] = entry_valid[e] && entry_line[e] == chosen_line;
+    end
+  end
+
+  logic [1:0]       decide_valid;
+  logic             decide_chosen;
+  logic [1:0][1:0]  decide_port;
+  logic [1:0][35:0] decide_addr;
+  logic [1:0][4:0]  decide_tag;
+  logic [15:0]      decide_match;
+  logic [1:0]       decide_way_valid;
+  logic             decide_victim;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_turn    <= 1'b0;
+      decide_valid <= '0;
+    end else begin
+      if (&miss_valid) begin
+        miss_turn <= !miss_turn;
+      end
+      decide_valid <= miss_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decide_chosen    <= chosen;
+    decide_port      <= miss_port;
+    decide_addr      <= miss_addr;
+    decide_tag       <= miss_tag;
+    decide_match     <= chosen_match;
+    decide_way_valid <= miss_way_valid[chosen];
+    decide_victim    <= miss_victim[chosen];
+  end
+
+  logic        chosen_valid;
+  logic [35:0] decide_line_addr;
+  logic [33:0] decide_line;
+  logic [7:0]  decide_set;
+  logic [33:0] alloc_line;
+  logic [3:0]  alloc_index;
+  logic [15:0] line_match;
+  logic [3:0]  match_index;
+  logic [15:0] set_way0;
+  logic [15:0] set_way1;
+  logic        owned0;
+  logic        owned1;
+  logic        free_any;
+  logic [3:0]  free_index;
+  logic        victim_any;
+  logic        victim_way;
+  logic        join_ok;
+  logic        alloc_ok;
+  logic        accept;
+  logic [8:0]  new_waiter;
+
+  always_comb begin
+    chosen_valid     = decide_valid[decide_chosen];
+    decide_line_addr = decide_addr[decide_chosen];
+    decide_line      = decide_line_addr[35:2];
+    decide_set       = decide_line_addr[9:2];
+    new_waiter       = {decide_port[decide_chosen], decide_tag[decide_chosen], decide_line_addr[1:0]};
+  end
+
+  always_comb begin
+    match_index = '0;
+    free_any    = 1'b0;
+    free_index  = '0;
+    for (int e = 0; e < 16; e++) begin
+      line_match[e] = entry_valid[e] && decide_match[e];
+      if (alloc_valid && alloc_index == 4'(e) && alloc_line == decide_line) begin
+        line_match[e] = 1'b1;
+      end
+      set_way0[e] = entry_valid[e] && entry_line[e][7:0] == decide_set && !entry_way[e];
+      set_way1[e] = entry_valid[e] && entry_line[e][7:0] == decide_set && entry_way[e];
+      if (line_match[e]) begin
+        match_index = 4'(e);
+      end
+    end
+    for (int e = 15; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        free_any   = 1'b1;
+        free_index = 4'(e);
+      end
+    end
+    owned0 = |set_way0;
+    owned1 = |set_way1;
+  end
+
+  // An invalid way goes first, then the round-robin bit. A way that a miss
+  // entry owns, filling or replaying, is never a victim.
+  always_comb begin
+    victim_any = !(owned0 && owned1);
+    if (owned0) begin
+      victim_way = 1'b1;
+    end else if (owned1) begin
+      victim_way = 1'b0;
+    end else if (!decide_way_valid[0]) begin
+      victim_way = 1'b0;
+    end else if (!decide_way_valid[1]) begin
+      victim_way = 1'b1;
+    end else begin
+      victim_way = decide_victim;
+    end
+  end
+
+  // An entry marked at an invalidation takes no new waiters, because its
+  // data may predate the invalidation. The request retries until it frees.
+  always_comb begin
+    join_ok  = chosen_valid && (|line_match)
+            && !entry_replay[match_index]
+            && !entry_noinstall[match_index]
+            && entry_count[match_index] != 3'd4;
+    alloc_ok = chosen_valid && !(|line_match) && free_any && victim_any;
+    accept   = join_ok || alloc_ok;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_accept  <= '0;
+      reject_valid <= '0;
+      alloc_valid  <= 1'b0;
+      miss_event   <= 1'b0;
+    end else begin
+      miss_accept <= '0;
+      if (accept) begin
+        miss_accept[decide_port[decide_chosen]] <= 1'b1;
+      end
+      for (int c = 0; c < 2; c++) begin
+        reject_valid[c] <= decide_valid[c] && !(1'(c) == decide_chosen && accept);
+      end
+      alloc_valid <= alloc_ok;
+      miss_event  <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reject_port <= decide_port;
+    reject_addr <= decide_addr;
+    reject_tag  <= decide_tag;
+    alloc_set   <= decide_set;
+    alloc_way   <= victim_way;
+    alloc_line  <= decide_line;
+    alloc_index <= free_index;
+  end
+
+  // ==========================================================================
+  // AR channel
+  // ==========================================================================
+  logic        ar_valid;
+  logic        ar_load;
+  logic        ar_any;
+  logic [3:0]  ar_index;
+
+  always_comb begin
+    ar_any   = 1'b0;
+    ar_index = '0;
+    for (int e = 15; e >= 0; e--) begin
+      if (entry_ar_pending[e]) begin
+        ar_any   = 1'b1;
+        ar_index = 4'(e);
+      end
+    end
+    ar_load = ar_any && (!ar_valid || axi_arready);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_valid <= 1'b0;
+    end else if (ar_load) begin
+      ar_valid <= 1'b1;
+    end else if (axi_arready) begin
+      ar_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_load) begin
+      axi_arid   <= ar_index;
+      axi_araddr <= {entry_line[ar_index], 6'b000000};
+    end
+  end
+
+  // The asynchronous reset clears valid and ready at once, ahead of the
+  // pipelined synchronous reset, because the slave is already in reset.
+  assign axi_arvalid = ar_valid && axi_rst_async_n;
+  assign axi_arlen   = 8'd3;
+  assign axi_arsize  = 3'd4;
+  assign axi_arburst = 2'b01;
+
+  // ==========================================================================
+  // R channel input register and fill FIFO
+  // ==========================================================================
+  logic         rready_reg;
+  logic         rin_valid;
+  logic [3:0]   rin_id;
+  logic [127:0] rin_data;
+  logic         rin_err;
+  logic         rin_last;
+
+  assign axi_rready = rready_reg && axi_rst_async_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rin_valid <= 1'b0;
+    end else begin
+      rin_valid <= axi_rvalid && axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rin_id   <= axi_rid;
+    rin_data <= axi_rdata;
+    rin_err  <= axi_rresp[1];
+    rin_last <= axi_rlast;
+  end
+
+  // FIFO place: {err, entry, beat, bank, row, data}
+  logic [145:0]      fifo [8];
+  logic [2:0]        fifo_read;
+  logic [2:0]        fifo_write;
+  logic [3:0]        fifo_count;
+  logic [3:0]        fifo_count_next;
+  logic [1:0]        fifo_wait;
+  logic [1:0]        rin_beat;
+  logic              head_err;
+  logic [3:0]        head_entry;
+
+  assign rin_beat        = entry_received[rin_id][1:0];
+  assign fifo_count_next = fifo_count + {3'b000, rin_valid} - {3'b000, fill_write};
+
+  // Gated FIFO places avoid a hold multiplexer on 146 flip-flops each
+  logic [145:0] fifo_in;
+
+  assign fifo_in = {rin_err, rin_id, rin_beat,
+                    entry_line[rin_id][0], rin_beat,
+                    entry_way[rin_id], entry_line[rin_id][7:1],
+                    rin_data};
+
+  for (genvar i = 0; i < 8; i++) begin : g_fifo
+    logic         place_clk;
+    logic [145:0] place;
+
+    cad_clk_gate u_gate (
+      .clk       (clk),
+      .enable    (rin_valid && fifo_write == 3'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      place <= fifo_in;
+    end
+
+    assign fifo[i] = place;
+  end
+
+  // axi_rready is registered, so one more beat can land in the input
+  // register after it falls. The margin of four places covers that beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_read  <= '0;
+      fifo_write <= '0;
+      fifo_count <= '0;
+      fifo_wait  <= '0;
+      rready_reg <= 1'b0;
+    end else begin
+      fifo_write <= fifo_write + {2'b00, rin_valid};
+      fifo_read  <= fifo_read + {2'b00, fill_write};
+      fifo_count <= fifo_count_next;
+      rready_reg <= (fifo_count_next + {3'b000, rready_reg}) <= 4'd4;
+      if (fill_write || !fill_head_valid) begin
+        fifo_wait <= '0;
+      end else if (fifo_wait != 2'd2) begin
+        fifo_wait <= fifo_wait + 2'd1;
+      end
+    end
+  end
+
+  assign fill_head_valid  = fifo_count != 4'd0;
+  assign head_err         = fifo[fifo_read][145];
+  assign head_entry       = fifo[fifo_read][144:141];
+  assign fill_head_bank   = fifo[fifo_read][138:136];
+  assign fill_head_row    = fifo[fifo_read][135:128];
+  assign fill_head_data   = fifo[fifo_read][127:0];
+  assign fill_block_valid = fill_head_valid && fifo_wait == 2'd2;
+  assign fill_block_bank  = fill_head_bank;
+
+  // Sampled on the falling edge, once the reset of the rising edge has acted
+  always @(negedge clk) begin
+    assert (!(rst_n && rin_valid && !(entry_valid[rin_id] && !entry_replay[rin_id]
+                                      && !entry_ar_pending[rin_id] && entry_received[rin_id] != 3'd4)))
+      else $error("R beat for ID %0d that expects none", rin_id);
+    assert (!(rst_n && rin_valid && rin_last != (entry_received[rin_id] == 3'd3)))
+      else $error("RLAST out of place for ID %0d", rin_id);
+    assert (!(rst_n && rin_valid && fifo_count == 4'd8)) else $error("fill FIFO overflow");
+  end
+
+  // ==========================================================================
+  // Tag write at the end of a fill
+  // ==========================================================================
+  logic [3:0] tagw_entry;
+  logic       tagw_err;
+  logic       tagw_any;
+  logic [3:0] tagw_index;
+
+  always_comb begin
+    tagw_any   = 1'b0;
+    tagw_index = '0;
+    for (int e = 15; e >= 0; e--) begin
+      if (entry_tag_pending[e]) begin
+        tagw_any   = 1'b1;
+        tagw_index = 4'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tagw_valid      <= 1'b0;
+      axi_error_event <= 1'b0;
+    end else begin
+      tagw_valid      <= !tagw_valid && tagw_any;
+      axi_error_event <= tagw_valid && tagw_err;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!tagw_valid) begin
+      tagw_entry   <= tagw_index;
+      tagw_set     <= entry_line[tagw_index][7:0];
+      tagw_way     <= entry_way[tagw_index];
+      tagw_tag     <= entry_line[tagw_index][33:8];
+      tagw_err     <= entry_err[tagw_index];
+      tagw_install <= !entry_err[tagw_index] && !entry_noinstall[tagw_index];
+    end
+  end
+
+  // ==========================================================================
+  // Replay register
+  // ==========================================================================
+  logic [3:0] replay_entry;
+  logic       replay_any;
+  logic [3:0] replay_index;
+  logic [8:0] replay_waiter;
+
+  always_comb begin
+    replay_any   = 1'b0;
+    replay_index = '0;
+    for (int e = 15; e >= 0; e--) begin
+      if (entry_valid[e] && entry_replay[e]) begin
+        replay_any   = 1'b1;
+        replay_index = 4'(e);
+      end
+    end
+    replay_waiter = entry_waiter[replay_index][entry_head[replay_index]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+    end else if (replay_valid) begin
+      replay_valid <= !replay_accept;
+    end else begin
+      replay_valid <= replay_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!replay_valid) begin
+      replay_entry <= replay_index;
+      replay_port  <= replay_waiter[8:7];
+      replay_tag   <= replay_waiter[6:2];
+      replay_addr  <= {entry_line[replay_index], replay_waiter[1:0]};
+      replay_way   <= entry_way[replay_index];
+      replay_err   <= entry_err[replay_index];
+    end
+  end
+
+  // ==========================================================================
+  // Entry updates
+  // ==========================================================================
+  // A way stays owned until its last replay has issued, so it cannot be
+  // chosen as a victim while its replays still read it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid       <= '0;
+      entry_ar_pending  <= '0;
+      entry_tag_pending <= '0;
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        if (alloc_ok && free_index == 4'(e)) begin
+          entry_valid[e]      <= 1'b1;
+          entry_ar_pending[e] <= 1'b1;
+        end
+        if (ar_load && ar_index == 4'(e)) begin
+          entry_ar_pending[e] <= 1'b0;
+        end
+        if (fill_write && head_entry == 4'(e) && entry_written[e] == 3'd3) begin
+          entry_tag_pending[e] <= 1'b1;
+        end
+        if (tagw_valid && tagw_entry == 4'(e)) begin
+          entry_tag_pending[e] <= 1'b0;
+        end
+        if (replay_valid && replay_accept && replay_entry == 4'(e) && entry_count[e] == 3'd1) begin
+          entry_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      if (alloc_ok && free_index == 4'(e)) begin
+        entry_replay[e]    <= 1'b0;
+        entry_received[e]  <= '0;
+        entry_written[e]   <= '0;
+        entry_err[e]       <= 1'b0;
+        entry_noinstall[e] <= 1'b0;
+        entry_count[e]     <= 3'd1;
+        entry_head[e]      <= '0;
+      end else begin
+        if (join_ok && match_index == 4'(e)) begin
+          entry_count[e] <= entry_count[e] + 3'd1;
+        end
+        if (replay_valid && replay_accept && replay_entry == 4'(e)) begin
+          entry_head[e]  <= entry_head[e] + 2'd1;
+          entry_count[e] <= entry_count[e] - 3'd1;
+        end
+        if (rin_valid && rin_id == 4'(e)) begin
+          entry_received[e] <= entry_received[e] + 3'd1;
+        end
+        if (fill_write && head_entry == 4'(e)) begin
+          entry_written[e] <= entry_written[e] + 3'd1;
+          if (head_err) begin
+            entry_err[e] <= 1'b1;
+          end
+        end
+        if (tagw_valid && tagw_entry == 4'(e)) begin
+          entry_replay[e] <= 1'b1;
+        end
+        if (inval_start && entry_valid[e]) begin
+          entry_noinstall[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The line and the waiters are written through clock gates of their own,
+  // one per entry and one per wait list place.
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic        take_alloc;
+    logic        line_clk;
+    logic [33:0] line;
+    logic        way;
+
+    assign take_alloc = alloc_ok && free_index == 4'(e);
+
+    cad_clk_gate u_line_gate (
+      .clk       (clk),
+      .enable    (take_alloc),
+      .scan_en   (scan_en),
+      .gated_clk (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
+      line <= decide_line;
+      way  <= victim_way;
+    end
+
+    assign entry_line[e] = line;
+    assign entry_way[e]  = way;
+
+    for (genvar i = 0; i < 4; i++) begin : g_waiter
+      logic       take_join;
+      logic       waiter_clk;
+      logic [8:0] waiter;
+
+      assign take_join = join_ok && match_index == 4'(e)
+                      && entry_head[e] + entry_count[e][1:0] == 2'(i);
+
+      cad_clk_gate u_waiter_gate (
+        .clk       (clk),
+        .enable    ((take_alloc && i == 0) || take_join),
+        .scan_en   (scan_en),
+        .gated_clk (waiter_clk)
+      );
+
+      always_ff @(posedge waiter_clk) begin
+        waiter <= new_waiter;
+      end
+
+      assign entry_waiter[e][i] = waiter;
+    end
+  end
+
+  // Sampled on the falling edge, once the reset of the rising edge has acted
+  always @(negedge clk) begin
+    assert (!(rst_n && join_ok && replay_valid && replay_accept && replay_entry == match_index))
+      else $error("join and replay on one entry");
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_entries_used <= '0;
+    end else begin
+      miss_entries_used <= 5'($countones(entry_valid));
+    end
+  end
+
+endmodule

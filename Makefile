@@ -1,0 +1,37 @@
+# ============================================================================
+# Makefile  Build, test and sign-off entry points
+# ============================================================================
+
+SHELL      := /bin/bash
+NUM_CORES  ?= 4
+BUILD      := build
+export NUM_CORES
+
+.PHONY: all ci model signoff-function signoff-early clean-signoff
+
+all: ci
+
+include tb/tb.mk
+include flow/flow.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off groups run in CI
+# ---------------------------------------------------------------------------
+signoff-function:
+	signoff run signoff/cad_port.toml --only lock,design,bench,mutants
+	signoff run signoff/cad_top.toml --only lock,design,bench,mutants
+
+signoff-early: $(BUILD)/cad_port/3_place.odb $(BUILD)/cad_top/1_synth.v
+	signoff run signoff/cad_port.toml --early $(BUILD)/cad_port/3_place.odb
+	signoff run signoff/cad_top.toml --early $(BUILD)/cad_top/1_synth.v
+
+# ---------------------------------------------------------------------------
+# Protocol models, outside CI
+# ---------------------------------------------------------------------------
+model:
+	$(MAKE) -C model/murphi
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+ci: model-test bench signoff-function ci-flow ci-floorplan-check signoff-early

@@ -1,0 +1,90 @@
+# ============================================================================
+# clock.tcl  Partition clock trees and post-tree repair
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+load_stage 3_place
+read_checked_sdc $sdc_func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Wire model
+# ----------------------------------------------------------------------------
+# The kit estimates clock wires at 51 ohm/um, where M5 has 19, so the trees
+# are sized for the layer that they route on.
+set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Register file clocks
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them well
+# ahead of the flops. Each register file clock pin therefore leaves its net
+# for the build, and afterwards joins the leaf net of the nearest flop that
+# shared that net.
+set block [ord::get_db_block]
+set partners {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set best Inf
+        foreach sink [$net getITerms] {
+            set sink_inst [$sink getInst]
+            if {![[$sink_inst getMaster] isSequential] || [[$sink_inst getMaster] isBlock]} continue
+            lassign [$sink_inst getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $sink
+            }
+        }
+        if {$nearest eq ""} {
+            error "no flop shares the clock net of [$inst getName]/$pin"
+        }
+        lappend partners $iterm $nearest
+        $iterm disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# core_clk enters at the middle of the south edge. Each lane clock enters at
+# the middle of its strip and stays inside it, within 350 ps and 80 ps.
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -balance_levels
+
+foreach {iterm partner} $partners {
+    $iterm connect [$partner getNet]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Post-tree repair
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival once the tree exists, so
+# the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_checked_sdc $sdc_func
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew > $reports/4_cts_skew.txt
+report_setup_figures cts
+check_constrained $reports/4_cts_check_setup.txt
+write_db $out/4_cts.odb

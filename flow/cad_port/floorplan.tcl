@@ -1,0 +1,193 @@
+# ============================================================================
+# floorplan.tcl  Partition outline, macros, pins, taps and power grid
+# ============================================================================
+
+source flow/lib/stage.tcl
+source flow/lib/pins.tcl
+
+read_views SS
+read_verilog $out/1_synth.v
+link_design $design
+barred_cells
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The core height carries the area at the planned utilization in whole rows.
+# The width starts at the lane strips' minimum and grows by 20 sites until
+# the top's south region is met. The core stands back from the die edge so
+# that the outer rails are whole and the pins have room.
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set die_width $die_width_min
+while 1 {
+    set core_width  [expr {$die_width - 2 * $core_margin}]
+    set rows        [expr {int(ceil($core_area / $core_width / $row_pitch))}]
+    set core_height [expr {$rows * $row_pitch}]
+    set die_height  [expr {$core_height + 2 * $core_margin}]
+    if {2 * $die_width + 14 - $die_height >= $south_region_min} break
+    set die_width [expr {round(($die_width + 20 * $site_step) * 1000) / 1000.0}]
+}
+set lane_strip [expr {$die_width / 4}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+set south_region [expr {2 * $die_width + 14 - $die_height}]
+flow_figure synth_cell_area_um2 [format %.1f $cell_area]
+flow_figure macro_area_um2      [format %.1f $macro_area]
+flow_figure die_width_um        [format %.3f $die_width]
+flow_figure die_height_um       [format %.3f $die_height]
+flow_figure top_south_region_um [format %.1f $south_region]
+
+# ----------------------------------------------------------------------------
+# Register files
+# ----------------------------------------------------------------------------
+# Both files face one channel at the middle of the south half, where the
+# retire funnel and output assembly sit. Pins are on the west edge in R0, so
+# the western file is mirrored.
+set files {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+        lappend files [$inst getName]
+    }
+}
+set files [lsort $files]
+if {[llength $files] != 2} {
+    error "expected two fakeregfile_64x64 instances, found [llength $files]"
+}
+
+set file_width 8.36
+set middle     [expr {$die_width / 2}]
+set file_y     [expr {$core_margin + round($macro_base / $row_pitch) * $row_pitch}]
+set west_x     [expr {round(($middle - $macro_channel / 2 - $file_width) / $site_step) * $site_step}]
+set east_x     [expr {round(($middle + $macro_channel / 2) / $site_step) * $site_step}]
+
+place_macro -macro_name [lindex $files 0] -location [list $west_x $file_y] -orientation MY
+place_macro -macro_name [lindex $files 1] -location [list $east_x $file_y] -orientation R0
+
+# ----------------------------------------------------------------------------
+# Lane strips
+# ----------------------------------------------------------------------------
+# The rx flops of each lane (capture, buffer, write pointer and the rx side
+# of its synchronizers) are fenced in a strip under the lane's own pins, so
+# that each lane clock tree stays inside its strip. The global placer reads
+# every placement blockage as fixed area inside every fence and then
+# diverges (GPL-0305), so the macro halos are left to the cut rows.
+set strip_top    [expr {$die_height - $core_margin}]
+set strip_bottom [expr {$strip_top - round($lane_strip_height / $row_pitch) * $row_pitch}]
+for {set lane 0} {$lane < 4} {incr lane} {
+    set region [odb::dbRegion_create $block lane${lane}_rx]
+    set left  [expr {max($core_margin, $lane * $lane_strip)}]
+    set right [expr {min($die_width - $core_margin, ($lane + 1) * $lane_strip)}]
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $strip_bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $strip_top]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region lane${lane}_rx]
+
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach name $lane_rx_cells {
+            if {[string match "u_lane${lane}.${name}*" [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    flow_figure lane${lane}_strip_cells $members
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 0.60
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.60
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The register files' rails are M4 straps across the macro, joined from M5.
+define_pdn_grid -name files -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid files -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Each lane takes its own quarter of the north edge, lane 0 westmost, with
+# its clock at the middle of the strip over the lane's own clock tree.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set block_bits [port_bits l${lane}_rx_block]
+    set names [concat [lrange $block_bits 0 32] \
+        l${lane}_rx_valid l${lane}_rx_clk l${lane}_rx_rst_n [lrange $block_bits 33 end]]
+    set low  [expr {$lane * $lane_strip + 0.5}]
+    set high [expr {($lane + 1) * $lane_strip - 0.5}]
+    place_pin_row $names north $pin_layer_ns $low $high
+}
+
+# The south edge keeps the interface order, west to east, except core_clk,
+# which sits at the middle where the top's H-tree ends.
+set south [ports_of {
+    core_rst_n
+    req_valid req_addr req_tag req_credit
+    ret_valid ret_tag ret_data ret_err
+    tgt_data tgt_be tgt_valid tgt_credit
+    reg_valid reg_write reg_addr reg_wdata reg_rdata reg_ready
+    scan_clk scan_mode scan_en scan_in scan_out
+}]
+set half [expr {[llength $south] / 2}]
+set south [concat [lrange $south 0 [expr {$half - 1}]] core_clk [lrange $south $half end]]
+place_pin_row $south south $pin_layer_ns 0.5 [expr {$die_width - 0.5}]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_macros {fakeregfile_64x64 {MY R0}}
+check_supplies
+read_checked_sdc $sdc_func
+check_constrained $reports/2_floorplan_check_setup.txt
+
+# ----------------------------------------------------------------------------
+# Areas for the floorplan check
+# ----------------------------------------------------------------------------
+set handle [open $reports/floorplan.json w]
+puts $handle [format {{"synth_cell_area_um2": %.3f, "macro_area_um2": %.3f}} $cell_area $macro_area]
+close $handle
+
+write_db $out/2_floorplan.odb

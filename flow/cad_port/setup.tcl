@@ -1,0 +1,49 @@
+# ============================================================================
+# setup.tcl  Partition settings by flow stage
+# ============================================================================
+
+set design cad_port
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set rtl_files          [lsort [glob rtl/*.sv]]
+set black_boxes        {}
+set blocks             {}
+set macros             {fakeregfile_64x64}
+set block_macros       {}
+set vts                {LVT RVT SLVT}
+set clock_period       1000
+set gate_min_flops     8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The four lane strips need a width of at least 104 um. The height follows
+# from the area, and the width grows until the top's south region, which is
+# 2 w_p + 14 - h_p, holds the banks and both bands.
+set utilization        0.52
+set die_width_min      104.004
+set south_region_min   122.0
+set core_margin        1.08
+set macro_halo         2.0
+set macro_channel      12.0
+set macro_base         10.0
+set lane_strip_height  15.0
+set lane_rx_cells      {capture_q capture_valid_q buffer_q write_bin_q write_gray_q overflow_toggle_q u_read_gray_sync u_rx_reset_sync}
+set tap_distance       25
+set pin_layer_ns       M5
+set supply_layer       M6
+
+# ----------------------------------------------------------------------------
+# Placement, routing and repair
+# ----------------------------------------------------------------------------
+set signal_layers      M2-M5
+set clock_layers       M4-M5
+set max_layer          M5
+set place_density      0.62
+set utilization_max    0.68
+set setup_margin       0.0
+set hold_margin        10.0
+set sdc_func           constraints/cad_port/func.sdc
+set sdc_shift          constraints/cad_port/shift.sdc

@@ -1,0 +1,217 @@
+# ============================================================================
+# floorplan.tcl  Top outline, partitions, memories, pins and power grid
+# ============================================================================
+
+source flow/lib/stage.tcl
+source flow/lib/pins.tcl
+
+read_views SS
+read_verilog $out/1_synth.v
+link_design $design
+barred_cells
+
+set block [ord::get_db_block]
+
+# Instances of one master, in name order.
+proc instances_of {master_name} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set partition [[ord::get_db] findMaster cad_port]
+set w_p [ord::dbu_to_microns [$partition getWidth]]
+set h_p [ord::dbu_to_microns [$partition getHeight]]
+
+# Partition origins are multiples of the M5 pitch, so that every partition
+# pin lands on a top track, and the pitch keeps the channels equal.
+set m5_pitch        0.048
+set partition_pitch [expr {ceil(($w_p + $partition_channel) / $m5_pitch) * $m5_pitch}]
+set partition_left  [expr {ceil($partition_edge / $m5_pitch) * $m5_pitch}]
+set die_width  [format %.3f [expr {ceil((2 * $partition_left + 3 * $partition_pitch + $w_p) / $site_step) * $site_step}]]
+set die_height [format %.3f [expr {$die_width / 2}]]
+set core_rows  [expr {int(($die_height - 2 * $core_margin) / $row_pitch)}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                     [expr {$die_width - $core_margin}] [expr {$core_margin + $core_rows * $row_pitch}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+set south_region [expr {$die_height - $h_p - $partition_top_gap}]
+flow_figure partition_um        "$w_p x $h_p"
+flow_figure die_um              "$die_width x $die_height"
+flow_figure south_region_um     [format %.1f $south_region]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+# Four copies in a row, 2 um below the north edge, port 0 westmost.
+set ports [instances_of cad_port]
+set partition_y [snap [expr {$die_height - $partition_top_gap - $h_p}] $row_pitch]
+set index 0
+foreach name $ports {
+    set x [format %.3f [expr {$partition_left + $index * $partition_pitch}]]
+    place_macro -macro_name $name -location [list $x $partition_y] -orientation R0
+    incr index
+}
+set band_bottom [expr {$partition_y - $band_height}]
+
+# ----------------------------------------------------------------------------
+# Cache banks
+# ----------------------------------------------------------------------------
+# One row in the middle of the region below the band. The banks are mirrored
+# in pairs, so that the pins of both banks of a pair face one logic channel
+# with their address and output registers. Pins are on the west edge in R0.
+set banks      [instances_of fakeram_256x128]
+set bank_width 16.72
+set bank_tall  84.0
+set pair_width [expr {2 * $bank_width + $bank_channel}]
+set row_width  [expr {4 * $pair_width + 3 * $bank_pair_gap}]
+set row_left   [snap [expr {($die_width - $row_width) / 2}] $site_step]
+set bank_y     [snap [expr {($band_bottom - $bank_tall) / 2}] $row_pitch]
+
+set index 0
+foreach name $banks {
+    set pair [expr {$index / 2}]
+    set pair_left [expr {$row_left + $pair * ($pair_width + $bank_pair_gap)}]
+    if {$index % 2 == 0} {
+        place_macro -macro_name $name -location [list [snap $pair_left $site_step] $bank_y] -orientation MY
+    } else {
+        set x [snap [expr {$pair_left + $bank_width + $bank_channel}] $site_step]
+        place_macro -macro_name $name -location [list $x $bank_y] -orientation R0
+    }
+    incr index
+}
+flow_figure banks_placed [llength $banks]
+
+# ----------------------------------------------------------------------------
+# Tag copies
+# ----------------------------------------------------------------------------
+# Copy A (the first two in name order) stands west of the bank row below
+# ports 0 and 1, copy B east of it below ports 2 and 3. Each copy is a column
+# of its two ways, with the pins facing the banks.
+set tags      [instances_of fakeram7_256x32]
+set tag_width 8.36
+set tag_tall  42.0
+set copy_a_x  [snap [expr {$row_left - $tag_gap - $tag_width}] $site_step]
+set copy_b_x  [snap [expr {$row_left + $row_width + $tag_gap}] $site_step]
+
+set index 0
+foreach name $tags {
+    set y [expr {$bank_y + ($index % 2) * $tag_tall}]
+    if {$index < 2} {
+        place_macro -macro_name $name -location [list $copy_a_x $y] -orientation MY
+    } else {
+        place_macro -macro_name $name -location [list $copy_b_x $y] -orientation R0
+    }
+    incr index
+}
+flow_figure tags_placed [llength $tags]
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master  TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.60
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.60
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 2.00
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 25.00 -offset 5.00
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 25.00 -offset 5.00
+
+# V6 and V8 cuts at the default pitch break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The partitions' M6 supply pins are joined from the M7 straps above them.
+define_pdn_grid -name partitions -macro -cells cad_port -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+# The memories' rails are M4 straps, joined from M5.
+define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Lane pins stand on the north edge directly above the partition's own pins.
+foreach name $ports {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match l*_rx_* $pin]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            set box [$iterm getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            place_pin -pin_name [$bterm getName] -layer M5 \
+                -location [list $x [expr {$die_height - 0.048}]] -pin_size {0.024 0.096} \
+                -force_to_die_boundary -placed_status
+        }
+    }
+}
+
+# Target outputs on the east edge, port 0 northmost.
+for {set port 0} {$port < 4} {incr port} {
+    set names [ports_of "p${port}_tgt_data p${port}_tgt_be p${port}_tgt_valid p${port}_tgt_ready"]
+    set high [expr {$die_height - 4 - $port * ($die_height - 8) / 4}]
+    set low  [expr {$high - ($die_height - 8) / 4 + 2}]
+    place_pin_row $names east M4 $low $high
+}
+
+# Core clock and test pins at the southwest corner, APB above them.
+set corner [ports_of {core_clk core_rst_n scan_clk scan_mode scan_en scan_in scan_out}]
+place_pin_row $corner west M4 2.0 40.0
+set apb [ports_of {apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}]
+place_pin_row $apb west M4 50.0 [expr {$die_height - 10}]
+
+# AXI on the south edge, under the miss table in the middle of the die.
+set axi [ports_of {
+    axi_arid axi_araddr axi_arlen axi_arsize axi_arburst axi_arvalid axi_arready
+    axi_rid axi_rdata axi_rresp axi_rlast axi_rvalid axi_rready
+}]
+place_pin_row $axi south M5 [expr {$die_width / 4}] [expr {3 * $die_width / 4}]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_macros {cad_port R0 fakeram_256x128 {MY R0} fakeram7_256x32 {MY R0}}
+check_supplies
+
+write_db $out/2_floorplan.odb

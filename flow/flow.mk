@@ -1,0 +1,169 @@
+# ============================================================================
+# flow.mk  Synthesis, floorplan and placement of both levels
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON    ?= python3
+YOSYS     ?= yosys
+OPENROAD  ?= openroad
+
+export FLOW_HOME NUM_CORES
+
+# Every stage target is forced, and stage.py reruns the tool only when the
+# hash of the stage's inputs differs from its stamp.
+STAGE     = $(PYTHON) flow/lib/stage.py
+STAGE_ENV = --env FLOW_HOME NUM_CORES
+RUN_OR    = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
+
+KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_CACHE   = build/flow/lib
+RTL_FILES   = $(sort $(wildcard rtl/*.sv))
+FLOW_LIB    = flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl
+
+PORT_DIR = build/cad_port
+TOP_DIR  = build/cad_top
+
+.PHONY: FORCE flow-libs synth-port floorplan-port shift-sdc-port gpl-port \
+        place-port cts-port abstract-port synth-top floorplan-top sdc-top ci-flow \
+        ci-floorplan-check floorplan-check floorplan-check-bad floorplan-check-top
+
+# ----------------------------------------------------------------------------
+# Run-time copies of the kit's compressed Liberty
+# ----------------------------------------------------------------------------
+# The SS, TT and FF views are unpacked once, and every tool reads the copies.
+KIT_GZ = $(foreach group,AO_%_211120 INVBUF_%_220122 OA_%_211120 SIMPLE_%_211120,\
+           $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,\
+             $(subst %,$(vt)_$(corner)_nldm,asap7sc7p5t_$(group)).lib)))
+KIT_UNPACKED = $(addprefix $(LIB_CACHE)/,$(KIT_GZ))
+
+flow-libs: $(KIT_UNPACKED)
+
+$(LIB_CACHE)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(LIB_CACHE)
+	gzip -dc $< > $@.part && mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Partition cad_port
+# ----------------------------------------------------------------------------
+PORT_SETUP = flow/cad_port/setup.tcl
+PORT_SDC   = $(wildcard constraints/cad_port/*.sdc constraints/common/*.sdc)
+
+synth-port: $(PORT_DIR)/1_synth.v
+$(PORT_DIR)/1_synth.v: FORCE | $(KIT_UNPACKED)
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/1_synth --log $(PORT_DIR)/logs/1_synth.log \
+	  --inputs $(RTL_FILES) flow/lib/synth.tcl flow/lib/kit.tcl $(PORT_SETUP) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_port $(YOSYS) -q -l $(PORT_DIR)/logs/1_synth.yosys.log -c flow/lib/synth.tcl
+	@$(PYTHON) flow/lib/cells.py $(PORT_DIR)/reports/synth_stat.json cad_port
+
+floorplan-port: $(PORT_DIR)/2_floorplan.odb
+$(PORT_DIR)/2_floorplan.odb: $(PORT_DIR)/1_synth.v FORCE
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/2_floorplan --log $(PORT_DIR)/logs/2_floorplan.log \
+	  --inputs $< $(FLOW_LIB) flow/lib/pins.tcl $(PORT_SETUP) flow/cad_port/floorplan.tcl $(PORT_SDC) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_port $(RUN_OR) flow/cad_port/floorplan.tcl
+
+# The floorplan stage holds the functional constraints to the design, and
+# this one the shift constraints.
+shift-sdc-port: $(PORT_DIR)/2_floorplan.odb
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/2_shift_sdc --log $(PORT_DIR)/logs/2_shift_sdc.log \
+	  --inputs $< $(FLOW_LIB) flow/lib/check_sdc.tcl $(PORT_SETUP) $(PORT_SDC) $(STAGE_ENV) -- \
+	  env BLOCK=cad_port MODE=shift $(RUN_OR) flow/lib/check_sdc.tcl
+
+gpl-port: $(PORT_DIR)/3_1_gpl.odb
+$(PORT_DIR)/3_1_gpl.odb: $(PORT_DIR)/2_floorplan.odb FORCE
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/3_1_gpl --log $(PORT_DIR)/logs/3_1_gpl.log \
+	  --inputs $< $(FLOW_LIB) flow/lib/global_place.tcl $(PORT_SETUP) $(PORT_SDC) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_port $(RUN_OR) flow/lib/global_place.tcl
+
+place-port: $(PORT_DIR)/3_place.odb
+$(PORT_DIR)/3_place.odb: $(PORT_DIR)/3_1_gpl.odb FORCE
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/3_place --log $(PORT_DIR)/logs/3_place.log \
+	  --inputs $< $(FLOW_LIB) flow/lib/place.tcl $(PORT_SETUP) $(PORT_SDC) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_port $(RUN_OR) flow/lib/place.tcl
+
+cts-port: $(PORT_DIR)/4_cts.odb
+$(PORT_DIR)/4_cts.odb: $(PORT_DIR)/3_place.odb FORCE
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/4_cts --log $(PORT_DIR)/logs/4_cts.log \
+	  --inputs $< $(FLOW_LIB) flow/cad_port/clock.tcl $(PORT_SETUP) $(PORT_SDC) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_port $(RUN_OR) flow/cad_port/clock.tcl
+
+# The top takes the partition as a macro, abstracted from its floorplan
+# until the partition is routed.
+abstract-port: $(PORT_DIR)/cad_port.lef
+$(PORT_DIR)/cad_port.lef: $(PORT_DIR)/2_floorplan.odb FORCE
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/abstract --log $(PORT_DIR)/logs/abstract.log \
+	  --inputs $< $(FLOW_LIB) flow/lib/abstract.tcl $(PORT_SETUP) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_port $(RUN_OR) flow/lib/abstract.tcl
+
+# ----------------------------------------------------------------------------
+# Top cad_top
+# ----------------------------------------------------------------------------
+TOP_SETUP = flow/cad_top/setup.tcl
+TOP_SDC   = $(wildcard constraints/cad_top/*.sdc constraints/common/*.sdc)
+
+synth-top: $(TOP_DIR)/1_synth.v
+$(TOP_DIR)/1_synth.v: FORCE | $(KIT_UNPACKED)
+	@$(STAGE) --stamp $(TOP_DIR)/stamps/1_synth --log $(TOP_DIR)/logs/1_synth.log \
+	  --inputs $(RTL_FILES) flow/lib/synth.tcl flow/lib/kit.tcl $(TOP_SETUP) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_top $(YOSYS) -q -l $(TOP_DIR)/logs/1_synth.yosys.log -c flow/lib/synth.tcl
+	@$(PYTHON) flow/lib/cells.py $(TOP_DIR)/reports/synth_stat.json cad_top
+
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_DIR)/cad_port.lef FORCE
+	@$(STAGE) --stamp $(TOP_DIR)/stamps/2_floorplan --log $(TOP_DIR)/logs/2_floorplan.log \
+	  --inputs $(TOP_DIR)/1_synth.v $(PORT_DIR)/cad_port.lef $(FLOW_LIB) flow/lib/pins.tcl \
+	    $(TOP_SETUP) flow/cad_top/floorplan.tcl $(TOP_SDC) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_top $(RUN_OR) flow/cad_top/floorplan.tcl
+
+# Both modes' constraints on the top floorplan. Until the partition has its
+# own Liberty, endpoints behind its pins are not judged.
+sdc-top: $(TOP_DIR)/2_floorplan.odb
+	@for mode in func shift; do \
+	  $(STAGE) --stamp $(TOP_DIR)/stamps/2_sdc_$$mode --log $(TOP_DIR)/logs/2_sdc_$$mode.log \
+	    --inputs $< $(FLOW_LIB) flow/lib/check_sdc.tcl $(TOP_SETUP) $(TOP_SDC) $(STAGE_ENV) -- \
+	    env BLOCK=cad_top MODE=$$mode $(RUN_OR) flow/lib/check_sdc.tcl || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Global placement is followed by the short repair and legalization stage,
+# because the floorplan check and sign-off's early run need legal cells.
+ci-flow: shift-sdc-port $(PORT_DIR)/3_place.odb
+
+FLOORPLAN_CHECK = $(OPENROAD) -python -no_init -exit scripts/check_floorplan.py
+
+floorplan-check: $(PORT_DIR)/3_place.odb
+	$(FLOORPLAN_CHECK) --design $(PORT_DIR)/3_place.odb --setup $(PORT_SETUP) \
+	  --floorplan $(PORT_DIR)/reports/floorplan.json
+
+# The committed bad floorplan is the first outline of the plan (99 x 93 um),
+# with the macros, pins and layers also wrong. The target passes only if the
+# check runs and fails on the south region among the rest.
+BAD_CASE = tests/cases/floorplan_bad
+floorplan-check-bad:
+	@mkdir -p build/flow
+	@$(FLOORPLAN_CHECK) --design $(BAD_CASE)/cad_port.def --setup $(BAD_CASE)/setup.tcl \
+	  --floorplan $(BAD_CASE)/floorplan.json > build/flow/floorplan_bad.txt 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL)" build/flow/floorplan_bad.txt; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL south_region" build/flow/floorplan_bad.txt; then \
+	  echo "floorplan-check-bad: the bad floorplan failed, as it must"; \
+	else \
+	  echo "floorplan-check-bad: the check passed the bad floorplan or did not run"; exit 1; \
+	fi
+
+ci-floorplan-check: floorplan-check floorplan-check-bad
+
+# Outside CI, which builds no top: the partition and the top floorplan.
+floorplan-check-top: $(PORT_DIR)/3_place.odb $(TOP_DIR)/2_floorplan.odb
+	$(FLOORPLAN_CHECK) --design $(PORT_DIR)/3_place.odb --setup $(PORT_SETUP) \
+	  --floorplan $(PORT_DIR)/reports/floorplan.json \
+	  --top $(TOP_DIR)/2_floorplan.odb --top-setup $(TOP_SETUP)

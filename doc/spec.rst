@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Bolsover-CAD Copy-Add Decoder Specification
-==========================================
+===========================================
 
 1. Design
 =========
@@ -36,8 +36,9 @@ Header      Byte 0       Block
 ==========  ===========  ======================================================
 ``01``      any          Data block, eight payload bytes
 ``10``      ``0x1E``     Idle, no payload
-``10``      ``0x78``     Frame start, no payload; the next payload byte begins a frame
-``10``      ``0x4B``     Alignment marker; byte 1 is the lane number (0 to 3), bytes 2 to 7 are ``5A C3 A5 3C 96 F0``
+``10``      ``0x78``     Frame start, no payload (the next payload byte begins a frame)
+``10``      ``0x4B``     Alignment marker, byte 1 is the lane number (0 to 3) and
+                         bytes 2 to 7 are ``5A C3 A5 3C 96 F0``
 ``10``      other        Block error
 ``00``      any          Block error
 ``11``      any          Block error
@@ -65,8 +66,9 @@ The lanes can arrive skewed against each other by up to 4 blocks
    a lane reset or a buffer overflow drops alignment on all four lanes, and
    locking starts again at step 1.
 
-Skew beyond 4 blocks cannot be absorbed. The early lane's buffer then
-overflows and the port does not lock while the skew persists.
+Skew beyond 4 blocks is not supported. When it is large enough to fill the
+early lane's buffer, that buffer overflows and the port does not lock while
+the skew persists.
 
 2.3 Byte stream and frames
 --------------------------
@@ -75,7 +77,11 @@ Within an aligned row, lanes are taken in order 0 to 3. A data block adds its
 eight payload bytes to the port's byte stream. Idles and markers add nothing.
 A frame start block marks the next byte of the stream as the first byte of a
 frame. Every frame starts at a frame start block and ends with an end record.
-Bytes outside a frame are discarded.
+Bytes outside a frame are discarded, and this includes the bytes that follow
+an end record in the same beat.
+
+A port takes a frame only while its ``ENABLE`` bit is set, as section 3.2 of
+the Bolsover-CAD Interface Specification describes.
 
 2.4 Records
 -----------
@@ -84,16 +90,15 @@ A frame is a sequence of records. Every record starts with an opcode byte.
 Multi-byte fields are little-endian. The records are listed in the following
 table.
 
-==============  ==========  =====  =============================================
-Record          Opcode      Bytes  Fields after the opcode
-==============  ==========  =====  =============================================
-Add             ``0x00`` to 2-17   *n* literal bytes, *n* = opcode + 1 (1 to 16)
-                ``0x0F``
-Run             ``0x10``    4      value (1 byte), length - 1 (2 bytes)
-Copy            ``0x20``    8      reference address (5 bytes), length - 1 (2 bytes)
-Target copy     ``0x30``    5      distance - 1 (2 bytes), length - 1 (2 bytes)
-End             ``0xF1``    5      target length of the frame in bytes (4 bytes)
-==============  ==========  =====  =============================================
+========================  ======  =============================================
+Record                    Bytes   Fields after the opcode
+========================  ======  =============================================
+Add (``0x00``-``0x0F``)   2-17    *n* literal bytes, *n* = opcode + 1 (1 to 16)
+Run (``0x10``)            4       value (1 byte), length - 1 (2 bytes)
+Copy (``0x20``)           8       reference address (5 bytes), length - 1 (2 bytes)
+Target copy (``0x30``)    5       distance - 1 (2 bytes), length - 1 (2 bytes)
+End (``0xF1``)            5       target length of the frame in bytes (4 bytes)
+========================  ======  =============================================
 
 The records decode as follows, where *T* is the number of target bytes that
 the frame has produced so far:
@@ -106,20 +111,23 @@ the frame has produced so far:
   *T* + *i* - *d* of the same frame. The distance *d* is 1 to 1,024 and must
   not exceed *T*. When *d* is less than the length, the copy repeats its own
   output (a copy with *d* = 1 repeats the last byte).
-* An end closes the frame. Its length field is compared with *T*.
+* An end closes the frame. Its length field is compared with *T* modulo
+  2\ :sup:`32`, because *T* is a 32-bit count that wraps.
 
-Any other opcode is a format error.
+Any other opcode is a format error. It is detected on the opcode byte, before
+the rest of the record has arrived.
 
 2.5 Target output
 -----------------
 
 The target data of a frame leaves the port as 16-byte beats aligned to the
-start of the frame: beat *k* holds frame bytes 16\ *k* to 16\ *k* + 15, with
+start of the frame. Beat *k* holds frame bytes 16\ *k* to 16\ *k* + 15, with
 byte *j* of the beat in bits 8\ *j* + 7 to 8\ *j* of ``tgt_data``. Every beat
 has all 16 byte enables set, except the last beat of a frame, which has
-enables 0 to *m* - 1 set for its *m* bytes. A frame whose length is a
-multiple of 16 ends with a full beat. A frame with no target bytes sends
-nothing. Beats of one port leave in order; the four ports are independent.
+enables 0 to *m* - 1 set for its *m* bytes, and its bytes without an enable
+are zero. A frame whose length is a multiple of 16 ends with a full beat. A frame with no target bytes sends
+nothing. Beats of one port leave in order, and the four ports are
+independent.
 
 2.6 Error outcomes
 ------------------
@@ -139,27 +147,74 @@ Lane reset while aligned                ``ALIGN_LOSS``       As a marker fault
 Unknown opcode                          ``FORMAT_ERROR``     Frame aborted before the record
 Target copy distance beyond the frame   ``FORMAT_ERROR``     Frame aborted before the record
 Frame start inside a frame              ``FORMAT_ERROR``     Old frame aborted, new frame begins
+                                                             (discarded while ``ENABLE`` is 0)
 End length differs from *T*             ``LENGTH_ERROR``     Frame ends normally
 AXI error on a reference beat           ``AXI_ERROR``        The beat's bytes are zero, frame continues
 ======================================  ===================  ============================================
 
-For a format error the output is exact: it holds every record before the bad
-one. For the lane faults the point of abort depends on timing, so the output
-of the frame is a prefix of its decoded bytes that ends on a record boundary.
+For a format error the output is exact, because it holds every record before
+the bad one. For the lane faults the point of abort depends on timing, so the
+output of the frame is a prefix of its decoded bytes that ends on a record
+boundary.
+
+The following rules fix the outcome where these events meet:
+
+* When a frame start or a lane fault reaches the parser, every complete record
+  ahead of it is decoded first. A record that is not yet complete is dropped,
+  and the frame is then aborted.
+* Every abort closes the frame with exactly one end entry in the ROB, and
+  ``ABORT_COUNT`` counts one for it.
+* A bad distance that meets a frame start or a lane fault in the same cycle
+  gives one ``FORMAT_ERROR``, one abort and one frame end.
+* A frame start that waits behind a closing frame (an end record, an error or
+  its own arrival) is taken in the same cycle as the close, so no byte of the
+  new frame is lost.
 
 2.7 Sender pacing
 -----------------
 
+The four lanes of a port must carry the same block rate, as they do when one
+sender drives them from one clock. The receiver never removes a block from one
+lane alone, so a lane that ran faster than the others would fill its buffer
+and overflow. The sender inserts idles as 64b/66b senders do, and the deskew
+removes them in whole rows. No idles are needed for the 100 ppm between a
+lane clock and ``core_clk``, because the core side can read a lane about 2.5
+times faster than it is written.
+
 The lanes have no ready signal. A port consumes its input at up to 16 bytes
-per core cycle while its retirement runs, against about 12.5 bytes per cycle
-of input. Retirement stops while the head entry of the ROB waits for the
-reference store, and while the target output has no credits. The parser then
-fills the ROB, and the lane buffers fill about 20 ns later. A sender that can
-stall the port for longer must pace its stream. Behind every copy record that
-may miss the cache, it sends idle rows for the reference store's miss latency
-less 20 ns (one row for every 2.56 ns). A receiver of ``tgt_ready`` low for
-more than 20 ns needs the same pacing. A stream that is not paced can
-overflow a lane buffer, with the outcome given in section 2.6.
+per core cycle while its retirement runs, against 12.5 bytes per ns of input
+(four lanes of 8 bytes every 2.56 ns). Retirement stops while the head entry
+of the ROB waits for the reference store, and while the target output has no
+credits. The parser then stops when the ROB and its job stages are full, and
+the input collects in the storage listed in the following table. Lane figures
+are for the skew limit of 4 blocks.
+
+==========================================  ==============  =================================================
+Storage                                     Bytes absorbed  Derivation
+==========================================  ==============  =================================================
+Lane buffers and hold stages                128             Each lane holds 11 blocks (8 buffer entries, read,
+                                                            hold and output stages). The early lane already
+                                                            holds up to 3 blocks in transit and 4 of skew, so
+                                                            4 more rows of 32 bytes fit.
+Deskew word queue and beat register         80              8 words of 8 bytes and one 16-byte beat
+Parser skid buffer                          32              2 beats
+Parser window                               32              32 bytes
+Check stage, job queue and job register     0 guaranteed    4 records, of which one may be the stalled copy
+ROB, ``ROB_DEPTH`` entries                  0 guaranteed    One 8-byte copy record can fill every entry
+Total                                       272             21.8 ns of input at 12.5 bytes per ns
+==========================================  ==============  =================================================
+
+A port therefore absorbs any stall of retirement up to 21 ns. A sender that
+can stall the port for longer must pace its stream. Behind every copy record
+that may miss the cache, it sends idle rows for the miss latency less 21 ns,
+one row for every 2.56 ns. The miss latency is counted from the copy record's
+last block at the lane pins to the return of its missed beats at the
+partition, so it contains the AXI read latency of the line, the fill and the
+replay. Idle rows are removed without using storage only while the deskew
+queue has room, so the idles must directly follow the copy record. A receiver
+that holds ``tgt_ready`` low for more than 21 ns needs the same pacing. A
+stream that is not paced can overflow a lane buffer, with the outcome given
+in section 2.6.
 
 3. Units
 ========
@@ -170,19 +225,28 @@ overflow a lane buffer, with the outcome given in section 2.6.
 Each lane has a capture register at its pins, an 8-entry, 66-bit elastic
 buffer written on ``rx_clk``, 4-bit Gray write and read pointers, and an
 8:1 read mux into core flops. A block is read no earlier than two core edges
-after its write pointer can first be sampled. Each block read from the buffer
-is held for two core cycles before deskew, so that a synchronized lane reset
-can discard it. A write to a full buffer drops the block and reports an
-overflow to the core side.
+after its write pointer can first be sampled. Each block then passes the read,
+hold and output stages, so it is held for two core cycles before the deskew
+can take it, and a synchronized lane reset can still discard it. A read waits
+for a stage that is free at the start of the cycle, which keeps the deskew's
+ready out of the pointer logic. A write to a full buffer drops the block and
+toggles an overflow flag. On the core side the toggle passes one flop more
+than an edge detector needs, so a toggle caused by the asynchronous clear
+always meets the synchronized lane reset first and is never reported.
 
 3.2 Deskew and gearbox
 ----------------------
 
 The deskew implements the lock of section 2.2 by holding early lanes in their
-elastic buffers. It removes markers and idles, turns frame start blocks into a
-start flag on the stream, and packs the 64-bit words into 128-bit beats for
-the parser. A beat can carry 8 bytes when no more data follows at once or a
-frame start follows.
+elastic buffers. While the port is not aligned, each lane head is classified
+in one cycle and popped or held in the next. While it is aligned, a row is
+popped only when the 8-word queue can take four more words after the row in
+flight, so no word is dropped whatever the parser does. Markers and idles are
+removed, frame start blocks become a start flag on the next word, and the
+64-bit words are packed into 128-bit beats for the parser. A beat carries
+8 bytes when no second word is waiting or the second word opens a frame. A
+lane fault is passed on as an abort beat, which carries no data and is
+consumed like any other beat.
 
 3.3 Parser
 ----------
@@ -190,42 +254,97 @@ frame start follows.
 The parser keeps a 32-byte window of the stream, decodes one record per
 cycle, and splits each record into ROB entries of at most 16 source bytes.
 It checks the frame and format rules of section 2 and tracks *T*, so that it
-computes the window beat and byte offset of every target copy source. It
-allocates one entry per cycle with no idle cycle between records.
+computes the window beat and byte offset of every target copy source. Its
+stages are listed in the following table.
+
+=====  ===============================================================
+Stage  Contents
+=====  ===============================================================
+1      Skid buffer of two beats, with a registered ready to the deskew
+2      32-byte window and record decode
+3      Check stage (*T*, target copy distance)
+4      Job queue of two records
+5      Job register, which issues one ROB entry per cycle
+=====  ===============================================================
+
+Every entry of a record but its last carries 16 bytes, which the window relies
+on when it builds a short-distance copy. The first entry of a frame is offered
+to the ROB five cycles after the first beat reaches the parser. Entries are issued at one per cycle with no idle
+cycle between records, so back-to-back 1,024-byte copies at random byte
+offsets give 1,000 entries per 1,000 cycles (985 full beats).
 
 3.4 Reorder buffer
 ------------------
 
 The ROB holds ``ROB_DEPTH`` entries. An entry is one aligned 16-byte source
 beat with the offset and count of the bytes it contributes. The entry kinds
-are: literal (an add or a run, filled at allocation), reference (a beat
+are literal (an add or a run, filled at allocation), reference (a beat
 request to the cache), target (a window beat), pattern (a target copy with a
 distance under 16) and end (a frame end or abort). A reference entry sends
 its request in the cycle it is allocated, naming the beat address and the
-entry, so allocation of a reference entry waits for a request credit. Returns
-write the entry in any order. Entries retire in order, one per cycle.
+entry, so allocation of a reference entry waits for a request credit. The
+port starts with 8 request credits. The ROB's ready depends only on the
+entry's kind, the free entries and the credits, never on the parser's valid.
+Returns write the entry in any order, and an error return writes zeros.
+Entries retire in order, one per cycle.
+
+The request, the return and the credit are registered at the partition pins.
+An entry allocated at edge 0 sends its request at that edge, receives its
+return at edge 7 (section 4.1), is written at edge 8 and retires at edge 9,
+so it can be allocated again at edge 10. An entry therefore lives 10 cycles
+on a hit.
 
 3.5 Target window
 -----------------
 
 The window keeps the last 64 target beats of the frame in two 64x64 1R1W
 register files, one for bytes 0 to 7 and one for bytes 8 to 15, at address
-*k* mod 64 for beat *k*. Every target entry reads the window at a fixed stage
-just before retirement, one read per cycle. A target beat that is not yet in
-the window at that read is still in the output assembly or the window write
-stage, and is forwarded from there. The one-cycle dependency match compares
-the entry's source beat with those stages. A read and a write of one address
-in the same cycle therefore never use the read data.
+*k* mod 64 for beat *k*. Every beat sent, a partial last beat included, is
+written to the window. The stages that an entry passes after it leaves the
+ROB are listed in the following table.
+
+======  ============  ================================================================
+Stage   Name          Contents
+======  ============  ================================================================
+1       Retire        Entry registered, assembly position updated, dependency match,
+                      short-distance pattern bytes, read address to both register files
+2       Merge         Register file data or forwarded beat, 16-byte rotate into the
+                      output assembly, target credit check
+3       Output        ``tgt_valid``, ``tgt_data`` and ``tgt_be`` at the partition pins
+4       Write         The output beat is written to the register files
+======  ============  ================================================================
+
+Every target entry reads the window in the retire stage, one read per cycle.
+A target beat that is not yet in the window at that read is still in the
+merge stage or the output register, and is forwarded from there. The
+one-cycle dependency match compares the entry's source beat with the beat
+that the merge stage completes in that cycle and with the beat in the output
+register. A read and a write of one address in the same cycle therefore
+never use the read data.
 
 A distance *d* under 16 is built at retirement by repeating the last *d*
-bytes of the target. The first entry of such a copy takes one idle cycle so
-that the bytes before it are complete.
+bytes of the target. The first entry of such a copy waits while the merge
+stage holds an entry, which costs one idle cycle when entries follow back to
+back. Each later entry of the copy is built from the 16 bytes of the entry
+before it.
 
-Entries pass a funnel shifter that places their bytes at the target position
-of the output assembly. A completed beat goes to the output register and to
-the window. Beats leave only against credits from the top's target buffer.
+A completed beat leaves only against a target credit, and the port starts
+with six. When no credit is left and the entry in the merge stage would
+complete a beat, the merge stage stalls and keeps its source bytes in its own
+register, so that the register file read data can move on. A credit that
+arrives at the pin is registered, used in the next cycle, and its beat is on
+``tgt_valid`` in the cycle after that.
 
-3.6 Cache, miss table and crossbars
+3.6 Target output stage
+-----------------------
+
+The top passes each beat from the partition pin to the east pins in two
+edges, through a register stage and then an output register. The output
+register is one of the six buffer entries of the port, with five queued
+behind it. A credit is returned to the partition, registered, for every beat
+that transfers at the east edge.
+
+3.7 Cache, miss table and crossbars
 -----------------------------------
 
 The cache and its protocol are specified in section 6.
@@ -255,24 +374,38 @@ Edge  Register
 4.2 Sustained rate
 ------------------
 
-A hit holds its ROB entry for about 11 cycles (allocation, the round trip,
-the ROB write and two retire stages). The sustained rate of a port streaming
-reference copies that all hit is therefore about min(1, ``ROB_DEPTH`` / 11)
-entries per cycle. A 1,024-byte copy at a random byte offset takes 65
-entries for 64 target beats, so the following table gives the expected beat
-rate.
+An entry lives 10 cycles on a hit (section 3.4), so a port that streams
+reference copies that all hit allocates min(1, ``ROB_DEPTH`` / 10) entries per
+cycle. The throughput run's frames hold sixteen 1,024-byte copies at random
+byte offsets and an end record. A copy takes 65 entries for 64 beats, except
+at an aligned offset (one in 16), so a frame takes 1,040 entries on average
+for 1,024 full beats. The expected rate at each depth is given in the
+following table. ``ROB_DEPTH`` is 12 as built.
 
-==========  ================================
-ROB_DEPTH   Full beats per 1,000 cycles
-==========  ================================
-8           about 720
-12          about 980
-16          about 984
-24          about 984
-==========  ================================
+==========  ==================  ============================  ========================
+ROB_DEPTH   Entries per cycle   Full beats per 1,000 cycles   Spare cycles per entry
+==========  ==================  ============================  ========================
+8           0.80                788                           0
+9           0.90                886                           0
+10          1.00                985                           0
+12          1.00                985                           2
+16          1.00                985                           6
+24          1.00                985                           14
+==========  ==================  ============================  ========================
 
-The throughput target is at least 960 beats per 1,000 cycles at the chosen
-depth.
+The spare cycles are the delay beyond the uncontended round trip that an entry
+can take without lowering the rate, for example when two ports contend for a
+bank. The unit bench of the ROB and window, with every return exactly seven
+cycles after its request, measured 788, 886 and 984.9 full beats per
+1,000 cycles at depths 8, 9 and 10 to 24. The throughput target is at least 960 beats per 1,000 cycles at the
+chosen depth.
+
+Neither credit loop lowers this rate. A request credit returns when its
+request is accepted as a hit or into a wait list, and is usable for
+allocation seven cycles after the request, against 8 credits. The target
+credit loop is five cycles (partition output register, top register stage,
+east buffer, east credit register, partition credit register), against six
+credits.
 
 5. Clocks and resets
 ====================
@@ -294,7 +427,32 @@ Lane clocks     2.5597       func        Each lane's SerDes (390.625 MHz + 100 p
 All clocks are asynchronous to each other. Every clock root has a mux to
 ``scan_clk`` in its own level, selected by ``scan_mode``.
 
-5.2 Resets
+5.2 Core reset distribution
+---------------------------
+
+``core_rst_n`` passes a reset synchronizer at the top's clock root, which
+asserts asynchronously and releases after two edges. Five chains of two
+pipeline flops follow it, one for the top and one for each partition's
+``core_rst_n`` pin, so that every chain can be placed near its unit and the
+whole core domain leaves reset in one cycle. The pipeline flops have no reset
+of their own. The timing of the core reset, counted in ``core_clk`` edges
+after the pin changes, is listed in the following table.
+
+=======================================  ===========================================
+Event                                    Edge
+=======================================  ===========================================
+``axi_arvalid`` and ``axi_rready`` low   At once, cleared from the pin without a clock
+Top and partition resets go low          After the 2nd edge
+Functional flops cleared                 On the 3rd edge
+Top and partition resets go high         After the 4th edge after release
+First edge with reset inactive           5th edge after release
+=======================================  ===========================================
+
+The AXI outputs are released on the same edge as the top's reset. A partition
+uses ``core_rst_n`` as it arrives and must not register it again, because it
+would then leave reset one cycle after the top.
+
+5.3 Resets
 ----------
 
 All resets are active low and asserted asynchronously. Each can be asserted
@@ -304,25 +462,44 @@ Their effects and minimum lengths are listed in the following table.
 ==========================  ==========  ======================================================
 Reset                       Minimum     Effect alone
 ==========================  ==========  ======================================================
-``core_rst_n``              16 ns       Clears the registers, all ports, the miss table and
-                                        the cache tags (by a walk of 256 cycles after release)
+``core_rst_n``              16 ns       Clears the registers, all ports and lanes, the miss
+                                        table and the cache tags (by a walk of 256 cycles
+                                        after release)
 ``apb_rst_n``               40 ns       Clears the APB side and the core side of the register
-                                        handshake; an access in progress is lost
+                                        handshake, and an access in progress is lost
 ``p<P>_l<L>_rx_rst_n``      12 ns       Empties that lane's buffer and drops the port's
-                                        alignment; the lane clock may be stopped
+                                        alignment, and the lane clock may be stopped
 ==========================  ==========  ======================================================
 
 A lane's write pointer, valid flags and rx-side synchronizer flops clear
 asynchronously, so a lane clock that stops during its reset leaves no stale
 pointer. The core side takes both the assertion and the release of a lane
-reset through two core flops, so that the reset meets the running parser on a
-clock edge. The same holds for ``apb_rst_n`` into the core side of the
-register handshake. While ``scan_mode`` is 1, every asynchronous clear is held
-inactive.
+reset through two core flops, so that the reset meets the running deskew on a
+clock edge.
+
+The core side of the register handshake is cleared by ``apb_rst_n`` alone.
+A core reset that cleared it could let the APB side pair an answer given
+after the reset with the next access. A core reset alone therefore affects
+an APB access as follows:
+
+* An access that has not been answered returns to idle and runs again after
+  the release. A write then lands in the freshly reset registers, and a read
+  returns the value after reset.
+* An access that has already been answered finishes with that answer.
+* An access that starts during the core reset completes after the release.
+
+An APB reset alone loses the access in progress, and a write may or may not
+have taken effect. An access that starts in the first ``apb_clk`` cycle after
+the release completes normally.
+
+At power-up both ``core_rst_n`` and ``apb_rst_n`` must be asserted, because
+the handshake state clears with the APB reset only. ``core_clk`` must give at
+least two edges while ``core_rst_n`` is low, so that the reset pipeline flops
+take the asserted value. While ``scan_mode`` is 1, every asynchronous clear
+and every reset output is held inactive.
 
 After ``core_rst_n`` is released, a port needs a marker period (about 2.6 us)
-to lock, and cache requests wait for the tag walk. An APB access can start in
-the first ``apb_clk`` cycle after ``apb_rst_n`` is released.
+to lock, and cache requests wait for the tag walk.
 
 6. Cache
 ========
@@ -340,3 +517,170 @@ both tag copies, and reads the line with one AXI4 INCR burst of four beats.
 When the last beat is written, the tag becomes valid and the waiting requests
 are replayed. An error response installs nothing and returns its waiting
 requests with the error flag set.
+
+7. Floorplan
+============
+
+7.1 Top outline
+---------------
+
+The die is a 2:1 rectangle. The four partitions stand in a row along the
+north edge, 2 um below it, port 0 westmost, with 8 um channels between them
+and 4 um to the east and west edges. Below them lies a 20 um band for the
+return crossbar and the target output buses, then the cache, then a strip
+along the south edge for the miss table and the AXI pins.
+
+The outline follows from the partition width *w*\ :sub:`p` and its outline
+area *A*\ :sub:`p` at 52% utilization, with the height
+*h*\ :sub:`p` = *A*\ :sub:`p` / *w*\ :sub:`p`:
+
+* Die width *W* = 4 *w*\ :sub:`p` + 3 x 8 + 2 x 4 = 4 *w*\ :sub:`p` + 32.
+* Die height *H* = *W* / 2 = 2 *w*\ :sub:`p` + 16.
+* South region *S* = *H* - *h*\ :sub:`p` - 2
+  = 2 *w*\ :sub:`p` + 14 - *A*\ :sub:`p` / *w*\ :sub:`p`.
+
+The south region must hold the 84 um bank row, the 20 um band and the south
+strip, which needs *S* of at least 122 um. This gives
+2 *w*\ :sub:`p`\ :sup:`2` - 108 *w*\ :sub:`p` - *A*\ :sub:`p` >= 0, so
+*w*\ :sub:`p` >= (108 + sqrt(108\ :sup:`2` + 8 *A*\ :sub:`p`)) / 4. A
+narrow partition is taller and shortens the south region, so the partition
+is made wide. Its width must also hold the four lane strips of about 26 um
+each. The outlines are listed in the following table. The first floorplan
+row comes from the floorplan stages of ``cad_port`` and ``cad_top``, run on an
+early synthesis of the RTL as it stood at that build (partition cell area
+5,523 um\ :sup:`2` and register file area 468 um\ :sup:`2`). The outline is
+recomputed from every synthesis and fixed at RTL freeze.
+
+=================  ===============  ==============  ==================  ==================  ========
+Case               Area (um2)       Least width     Partition (um)      Die (um)            S (um)
+=================  ===============  ==============  ==================  ==================  ========
+Plan estimate      9,200            100.0           104 x 88.5          448 x 224           133.5
+First floorplan    11,993           109.0           109.404 x 109.620   469.692 x 234.846   123.2
+=================  ===============  ==============  ==================  ==================  ========
+
+
+The first floorplan leaves 1.2 um above the 122 um limit. Partition origins
+are placed on the M5 pitch, so the channels are 8.004 um wide, within the
+12 um limit of the Statement of work.
+
+7.2 Top placement
+-----------------
+
+The eight banks stand in one row in the middle of the south region, mirrored
+in pairs so that the pins of two banks face one 12 um logic channel that
+holds their address and output registers. Tag copy A is placed west of the
+bank row, below ports 0 and 1, and copy B east of it, below ports 2 and 3.
+Each copy is a column of its two ways, with its pins facing the banks. The
+APB registers lie at the west edge and the target output stage along the
+east edge, port 0 northmost.
+
+7.3 Partition placement
+-----------------------
+
+The lane strips run along the partition's north edge, one quarter of the
+width for each lane, under the lane pins. A strip holds the capture
+registers, the buffer flops and the write logic of its lane (about
+25 x 15 um). The two register files face one channel at the middle of the
+south half, next to the funnel and the output assembly. The south pins
+follow the interface order of the Bolsover-CAD Interface Specification,
+section 2.
+
+8. Clock distribution
+=====================
+
+8.1 Core clock
+--------------
+
+``core_clk`` enters at the southwest corner. A placed trunk runs from the root
+mux to the centre of the die and splits there into an H-tree of equal
+branches to the four partition clock pins, which sit at the middle of each
+partition's south edge. The top's own sinks, the SRAM clock pins included,
+hang on a tree from the centre with added delay to match the partitions' mean
+sink latency.
+
+The pin of port 0 is *x*\ :sub:`0` = 4 + *w*\ :sub:`p` / 2 from the west edge
+and *S* above the south edge. The branches are matched to the farthest pin,
+so the path from the corner to any partition pin is
+*W* / 2 + *H* / 2 + (*W* / 2 - *x*\ :sub:`0`) + (*S* - *H* / 2)
+= *W* - *x*\ :sub:`0` + *S*. This is 525 um for the plan estimate and 534 um
+for the first floorplan outline. On M4 or M5 at minimum width the wire alone
+would take 330 to 355 ps over this length. The trunk and branches therefore
+run on M6 and M7 at double width and spacing, with BUFx12f repeaters about
+every 120 um. The insertion delay and skew budgets are listed in the
+following table.
+
+=================================================  ===============  ==========
+Part                                               Insertion (ps)   Skew (ps)
+=================================================  ===============  ==========
+Trunk and H-tree, root driver and mux included     330              20
+Inside the partition                               220              40
+Top sinks against partition sinks                  none             40
+Margin                                             50               none
+Total, within the Statement of work                600              100
+=================================================  ===============  ==========
+
+The 20 ps of the trunk is the skew between the four partition pins.
+
+8.2 Lane clocks
+---------------
+
+Each lane clock is muxed with ``scan_clk`` in its partition and has a tree of
+its own inside its lane strip, within 350 ps of insertion delay and 80 ps of
+skew. The capture flops take the clock within 90 ps of the pin at the fast
+corner. The lane inputs change no earlier than 100 ps after the clock at the
+pin, so they need no hold buffers.
+
+9. Power grid
+=============
+
+Partitions route signals on M1 to M5 and carry supply straps on M5 and M6,
+with M6 supply pins. The top routes signals on M1 to M7, joins the
+partitions' M6 pins with M7 straps, and carries M8 and M9 as a supply mesh.
+The block is fed from flip-chip bumps, one rail every 50 um, which are the IR
+analysis's sources on M9.
+
+The static drops of the two levels add, so the 3% limit of the Statement of
+work is shared as 1% inside the partition and 2% at the top. IR analysis
+takes 6 mW for each 256x128 macro and 2 mW for each 256x32 and 64x64 macro,
+which is 56 mW of macros at the top and 4 mW in each partition.
+
+10. Cell budget
+===============
+
+The cell estimates are 26,000 per partition and 14,000 at the top, and the
+locked ceilings are twice those (52,000 and 28,000). SLVT cells are at most
+32% of each level. The synthesis of each level, built from the RTL as it
+stood at that build, gave the counts in the following table.
+
+=========  ==================  =========  ======  ==========
+Level      Unit                Instances  Cells   Macros
+=========  ==================  =========  ======  ==========
+cad_port   ``cad_lane_rx``     4          7,718   none
+cad_port   ``cad_deskew``      1          4,087   none
+cad_port   ``cad_parser``      1          8,482   none
+cad_port   ``cad_rob``         1          8,056   none
+cad_port   ``cad_window``      1          7,398   2
+cad_port   ``cad_port_regs``   1          762     none
+cad_port   ``cad_clk_mux``     4          12      none
+cad_port   Total                          36,515  2
+cad_top    ``cad_req_xbar``    1          10,452  none
+cad_top    ``cad_tags``        1          4,936   4
+cad_top    ``cad_banks``       1          3,061   8
+cad_top    ``cad_ret_xbar``    1          3,953   none
+cad_top    ``cad_miss``        1          12,431  none
+cad_top    ``cad_regs``        1          1,749   none
+cad_top    ``cad_tgt_out``     1          10,178  none
+cad_top    ``cad_clk_rst``     1          49      none
+cad_top    Total                          46,810  12
+=========  ==================  =========  ======  ==========
+
+The partition total, at ``ROB_DEPTH`` 12, is 1.40 times its estimate and
+within its ceiling, with an SLVT share of 6.9% at synthesis. The ROB moves its
+size most. In its own generic synthesis it takes 8,064 cells at depth 12,
+10,646 at 16 and 15,841 at 24. The top total is 3.3 times its estimate and
+above its locked ceiling of 28,000, with an SLVT share of 7.9%. The miss
+table, the request stage and the target output stage hold about 70% of it.
+The target output stage has 4,092 flops in its own unit synthesis (a 144-bit
+register stage and six 144-bit buffer entries per port), near the 3,500 flops
+that the plan allowed for the east buffers, but its multiplexers bring it to
+10,178 cells.

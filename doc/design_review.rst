@@ -1,0 +1,84 @@
+================================
+Bolsover-CAD Design Review Table
+================================
+
+1. Scope
+========
+
+The plan was reviewed before design work against the Statement of work. Each
+finding below was shown by a concrete case worked through the plan. The plan
+was then changed as the fix column says. A second reading of the plan later
+added findings R12 to R15. The last column names the test or run that covers
+each finding. Bench runs are the runs of the top-level testbench, and case
+files are the directed inputs in ``tests/cases``.
+
+2. Findings
+===========
+
+The findings are listed in the following table.
+
+=====  =========  ================================================  ================================================  ============================================
+ID     Severity   Failing case                                      Fix                                               Covered by
+=====  =========  ================================================  ================================================  ============================================
+R1     high       The target credit loop is five cycles (partition  The east buffer holds loop + 1 = six beats per    Bench run ``workload`` (rate with outputs
+                  output register, top register, east buffer, east  port, its output register included, and the       ready), and bench runs ``random`` and
+                  credit register, partition credit register).      partition starts with six credits.                ``overflow`` (no beat lost or duplicated
+                  Three credits give 600 beats per 1,000 cycles.                                                      under random and stalled ``tgt_ready``)
+R2     high       A hit holds its entry 10 cycles, so a depth of 8  Every depth from 8 to 24 builds and decodes, the  Bench run ``workload`` at the chosen depth,
+                  retires 8 beats in 10 cycles (788 full beats per  depth is set within 12 to 24 (12 as built), and   and ``make bench-depths``, which runs every
+                  1,000 cycles).                                    the specification gives the rate at each depth.   bench run at depths 8 and 24
+R3     medium     A four-beat request returns its last beats at     Requests are single beats. The request stage      Round-trip assertion in ``cad_req_xbar``,
+                  edges 9 and 10, beyond the round trip of eight.   reuses a port's hit and way for the next beats    and the pipeline model (reuse against fills)
+                                                                    of the same line.
+R4     high       An add fills beat k, a run beat k + 1, and a      The dependency match covers every target beat     Case file ``forwarding.txt`` in bench run
+                  target copy at distance 32 reads beat k from the  not yet in the window, at the window read stage   ``distances``, and bench run ``random``
+                  window before it is written (gets beat k - 64).   just before retirement (see R12).
+R5     medium     Four ports reserve four banks each cycle, three   An eight-beat fill FIFO is added. A fill beat     Pipeline model, and bench run ``fills``
+                  cycles ahead, and an R beat for a reserved bank   that has waited two cycles blocks new             (misses while all four ports stream hits)
+                  has nowhere to wait.                              reservations of its bank, and ``axi_rready``
+                                                                    falls while fewer than four places are free.
+R6     high       A lane clock stops in reset with the write        Write pointer, valid flags and rx-side            Bench run ``lanefault`` (lane clock stopped
+                  pointer at 5. After release the core side sees    synchronizer flops clear asynchronously.          during its reset in mid-traffic)
+                  five entries and reads stale blocks.
+R7     high       In shift mode a 0 shifted through the reset       Every asynchronous clear and every reset output   Scan shift simulation through every chain
+                  pipeline flop clears the lane synchronizers of    is held inactive while ``scan_mode`` is 1, with
+                  four other chains.                                its own shift-mode crossing entry.
+R8     medium     A target copy at distance 4 or 1,016 was a        Distances 1 to 1,024 are legal. Under 16 the      Case file ``distances.txt`` in bench run
+                  format error in the first plan.                   retire stage repeats the last d bytes.            ``distances``, and the reference model tests
+R9     medium     The clock trunk on M4 or M5 at minimum width      The trunk runs on M6 and M7 at double width and   Clock script on the routed top, flat across
+                  takes 330 to 355 ps alone, so insertion reaches   spacing with BUFx12f repeaters about every 120    the hierarchy, at every corner
+                  640 ps.                                           um.
+R10    medium     A 99 x 93 um partition gives a 119 um south       The south region is 2 w_p + 14 - A_p / w_p,       Floorplan check in CI (failing input
+                  region, below the 122 um that banks and bands     which needs w_p of at least 100 um at 9,200 um2.  ``tests/cases/floorplan_bad``), and the
+                  need.                                                                                               outline recomputed at RTL freeze
+R11    medium     ``axi_arvalid`` can stay high after               ``axi_arvalid`` and ``axi_rready`` are forced     AXI slave model of the testbench, which
+                  ``core_rst_n`` falls, while the slave is in       low by the asynchronously asserted reset.         fails on a valid during reset, in bench runs
+                  reset.                                                                                              ``resets`` and ``rst_min``
+R12    high       Ten beats T0 to T9 are pending and a target copy  Every target entry reads the window at a fixed    Bench run ``random`` (target copies at
+                  at distance 128 becomes T10 with source T2. When  stage just before retirement, and forwarding      distances 1 to 1,024 behind pending
+                  T10 retires, T2 has left the forwarding stages,   covers only the beats between that read and the   reference copies), and case file
+                  so a read at allocation gets wrong bytes.         window write. One read per cycle suffices.        ``forwarding.txt``
+R13    high       A miss stops retirement while the lanes cannot    Sender pacing is specified with the storage that  Bench runs ``overflow`` and ``skew``
+                  be stalled. Lane 0 can lose block n while the     absorbs a stall. An overflow drops alignment on
+                  other lanes keep theirs, and later output is      all four lanes, the frame is aborted, input is
+                  silently wrong.                                   discarded to the next frame start, and
+                                                                    ``OVERFLOW`` is set.
+R14    high       A port reuses line X, software changes the        An invalidation ends every port's reuse,          Pipeline model, and case file
+                  segment and invalidates, and the next copy from   including reuse that lookups in flight would      ``invalidate.txt`` in bench run
+                  beat 2 of X skips the lookup and reads old data.  start, and a victim choice of a way ends its      ``invalidate``
+                                                                    reuse.
+R15    high       A lane reset falls while the core runs. With an   Assertion and release of a lane reset pass two    Bench runs ``lanefault``, ``resets`` and
+                  asynchronously asserted synchronizer, the core    core flops, and each block read from a lane       ``rst_min``
+                  logic sees it at any time. With two flops it      buffer is held two core cycles before deskew so
+                  races the pointer and a stale block passes.       that the reset can discard it. The same holds
+                                                                    for ``apb_rst_n`` into the core side.
+=====  =========  ================================================  ================================================  ============================================
+
+
+3. Status
+=========
+
+Each covering test records its result with the run that produced it, and the
+README's results table names the run and the commit of each figure. The
+routed-top items (R9, and the outline of R10 at RTL freeze) can run only once
+a routed top exists.

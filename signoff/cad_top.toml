@@ -1,0 +1,39 @@
+# ============================================================================
+# cad_top.toml  Sign-off configuration of the top level
+# ============================================================================
+include = "signoff/cad_top.limits.toml"
+design  = "designs/cad_top.json"
+
+[files]
+synth = "build/cad_top/1_synth.v"
+odb   = "build/cad_top/6_final.odb"
+gds   = "build/cad_top/6_final.gds"
+
+# ---- macros ----
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ---- modes ----
+[[mode]]
+name = "func"
+sdc  = ["constraints/cad_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cad_top/shift.sdc"]
+
+# ---- scan ----
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched after placement; the RTL declares the ports and ties the outputs low"

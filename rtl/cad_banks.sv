@@ -77,7 +77,7 @@ module cad_banks (
   end
 
   for (genvar b = 0; b < 8; b++) begin : g_one_read
-    assert property (@(posedge clk) disable iff (!rst_n) (read_select[b] & (read_select[b] - 4'd1)) == 4'd0)
+    assert property (@(negedge clk) disable iff (!rst_n) (read_select[b] & (read_select[b] - 4'd1)) == 4'd0)
       else $error("two reads of bank %0d in one cycle", b);
   end
 

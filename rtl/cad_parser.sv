@@ -639,7 +639,7 @@ module cad_parser
   // ===========================================================================
   // Assertions
   // ===========================================================================
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       assert (!kill | frame_q | load_new);
       assert (!(skid_push & (skid_count_q == 2'd2) & !skid_pop));

@@ -431,7 +431,7 @@ module cad_req_xbar (
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_round_trip
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(negedge clk) disable iff (!rst_n)
       !(fresh_history[p][4] && hit_history[p][2] && &reset_history)
         || (ret_valid[p] && ret_tag[p] == tag_history[p][4]))
       else $error("port %0d uncontended hit missed its round trip", p);

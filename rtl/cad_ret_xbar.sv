@@ -43,7 +43,7 @@ module cad_ret_xbar (
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_one_return
-    assert property (@(posedge clk) disable iff (!rst_n) (select[p] & (select[p] - 8'd1)) == 8'd0)
+    assert property (@(negedge clk) disable iff (!rst_n) (select[p] & (select[p] - 8'd1)) == 8'd0)
       else $error("two returns for port %0d in one cycle", p);
   end
 

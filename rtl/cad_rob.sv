@@ -300,20 +300,20 @@ module cad_rob
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !alloc_fire || !entry_valid[tail]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !retire_fire || entry_sequence[head] == retire_sequence);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !return_valid || return_tag < 5'(ROB_DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !return_valid || entry_valid[return_tag] && !entry_done[return_tag]
                      && entry_is_ref[return_tag]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     request_credits <= 4'(REQ_CREDITS) && occupancy <= COUNT_BITS'(ROB_DEPTH));
 
 endmodule

@@ -119,7 +119,7 @@ module cad_tgt_out
     assign port_tgt_credit[port] = credit_q;
 
     // A beat beyond the credits would overwrite a queued one
-    always_ff @(posedge clk) begin
+    always @(negedge clk) begin
       if (rst_n && push && !pop) begin
         assert (count_q < index_t'(QUEUE_DEPTH));
       end

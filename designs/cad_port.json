@@ -89,7 +89,6 @@
       "rtl/cad_tags.sv",
       "rtl/cad_tgt_out.sv",
       "rtl/cad_top.sv",
-      
       "tb/cad_tb_pkg.sv",
       "tb/cad_tb_axi.sv",
       "tb/cad_tb.sv"
@@ -124,8 +123,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/cad_port/func.sdc",
-      "constraints/cad_port/shift.sdc"
+      "constraints/cad_port/func.sdc"
     ]
   },
   "goal": {

@@ -219,7 +219,6 @@
   "bench": {
     "top": "cad_tb",
     "files": [
-      
       "tb/cad_tb_pkg.sv",
       "tb/cad_tb_axi.sv",
       "tb/cad_tb.sv"
@@ -255,8 +254,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/cad_top/func.sdc",
-      "constraints/cad_top/shift.sdc"
+      "constraints/cad_top/func.sdc"
     ]
   },
   "goal": {

@@ -38,3 +38,32 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+
+# ---- port budgets, derived from the top's ----
+[[timing.port]]
+name     = ["l*_rx_block", "l*_rx_valid"]
+modes    = ["func"]
+input_ns = [0.1, 1.0]
+against  = "pin"
+
+[[timing.port]]
+name     = ["core_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name      = ["req_*", "ret_*", "tgt_*", "reg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -10,6 +10,10 @@ odb   = "build/cad_top/6_final.odb"
 gds   = "build/cad_top/6_final.gds"
 
 # ---- macros ----
+# The partition, hardened once and placed four times; views come from its own run
+[[macro]]
+name = "cad_port"
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
@@ -37,3 +41,16 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched after placement; the RTL declares the ports and ties the outputs low"
+
+# ---- shift-mode port budgets ----
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ---- test pins in functional mode ----
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.5]

@@ -78,6 +78,15 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min    0 $apb_outputs
 
 # ----------------------------------------------------------------------------
+# Scan inputs in functional mode
+# ----------------------------------------------------------------------------
+# The chains are idle here, but their pins still reach the partitions' scan
+# inputs, so they keep the partition port budget.
+set scan_inputs [get_ports scan_in*]
+set_input_delay  {*}$core_outside -max 500 $scan_inputs
+set_input_delay  {*}$core_outside -min   0 $scan_inputs
+
+# ----------------------------------------------------------------------------
 # Lanes, north edge
 # ----------------------------------------------------------------------------
 # The lane pins pass through to the partitions, and their window counts from
@@ -102,6 +111,7 @@ set_max_delay 1600 -ignore_clock_latency -from [get_cells u_regs.req_q*] -to $re
 set_false_path -hold -from [get_cells u_regs.req_q*] -to $request_sync
 
 set acknowledge_sync [get_pins u_regs.u_ack_sync.stage1_q*/D]
+# The acknowledge returns to the APB clock under the same bound
 set_max_delay 1600 -ignore_clock_latency -from [get_cells u_regs.ack_q*] -to $acknowledge_sync
 # No hold check across unrelated clocks
 set_false_path -hold -from [get_cells u_regs.ack_q*] -to $acknowledge_sync

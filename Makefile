@@ -7,7 +7,7 @@ NUM_CORES  ?= 4
 BUILD      := build
 export NUM_CORES
 
-.PHONY: all ci model signoff-function signoff-early clean-signoff
+.PHONY: all ci model signoff-function signoff-early picture
 
 all: ci
 
@@ -36,3 +36,10 @@ model:
 # Continuous integration
 # ---------------------------------------------------------------------------
 ci: model-test ci-flow ci-floorplan-check floorplan-check-top signoff-early signoff-function
+
+# ---------------------------------------------------------------------------
+# Layout picture for the README
+# ---------------------------------------------------------------------------
+picture: $(BUILD)/cad_port/3_place.odb
+	openroad -python -exit scripts/layout_picture.py $< $(BUILD)/cad_port/place_boxes.txt
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(BUILD)/cad_port/place_boxes.txt -rd png=doc/images/cad_port_placed.png

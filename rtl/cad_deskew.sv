@@ -45,6 +45,7 @@ module cad_deskew
   logic [LANES-1:0] head_marker_type;
   logic [LANES-1:0] head_marker;
   logic [LANES-1:0] head_error;
+  logic [LANES-1:0] head_entry;
   token_t           head_token [LANES];
   logic [LANES-1:0][63:0] row_data_q;
 
@@ -67,6 +68,7 @@ module cad_deskew
                                   & ~(control & (kind == BLOCK_IDLE))
                                   & ~(control & (kind == BLOCK_START))
                                   & ~head_marker_type[lane];
+    assign head_entry[lane]       = (sync == SYNC_DATA) | head_error[lane];
 
     always_comb begin
       if (sync == SYNC_DATA) begin
@@ -93,7 +95,8 @@ module cad_deskew
   logic [LANES-1:0]    class_valid_q;
   logic [LANES-1:0]    class_marker_q;
   logic                abort_pending_q;
-  logic                space_ok;
+  logic                row_fits;
+  logic                abort_fits;
   logic [LANES-1:0]    discard;
   logic                lock;
   logic                row_pop;
@@ -106,11 +109,12 @@ module cad_deskew
   logic                loss;
   logic                abort_load;
 
-  // While unaligned, a head is classified in one cycle and popped or held in
-  // the next. This keeps the 66-bit marker compare off the block_ready path.
-  assign discard  = class_valid_q & ~class_marker_q;
+  // While unaligned, a head without the marker type is dropped at once. A
+  // marker is classified in one cycle and popped or held in the next, which
+  // keeps the lane number and fill compare off the block_ready path.
+  assign discard  = (block_valid & ~head_marker_type) | (class_valid_q & ~class_marker_q);
   assign lock     = ~aligned_q & (&(class_valid_q & class_marker_q & block_valid));
-  assign row_pop  = aligned_q & (&block_valid) & space_ok & ~abort_pending_q;
+  assign row_pop  = aligned_q & (&block_valid) & row_fits & ~abort_pending_q;
 
   assign block_ready = aligned_q ? {LANES{row_pop}} : (discard | {LANES{lock}});
 
@@ -170,7 +174,7 @@ module cad_deskew
   logic                  overflow_event_q;
   logic                  row_has_token;
 
-  assign abort_load = abort_pending_q & space_ok;
+  assign abort_load = abort_pending_q & abort_fits;
 
   always_comb begin
     row_has_token = 1'b0;
@@ -254,11 +258,33 @@ module cad_deskew
   logic [QUEUE_BITS-1:0]        write_ptr_q;
   logic [QUEUE_BITS-1:0]        read_ptr_q;
   logic [QUEUE_BITS:0]          count_q;
+  logic [QUEUE_BITS:0]          queue_room;
+  logic [RANK_BITS-1:0]         head_need;
   logic [1:0]                   pop_count;
 
-  // A row is popped only when the queue can take four more words after the
-  // row already in flight. No word is dropped, whatever beat_ready does.
-  assign space_ok = row_valid_q ? (count_q == '0) : (count_q <= (QUEUE_BITS + 1)'(QUEUE_DEPTH - LANES));
+  // Room is counted after the row in flight and without this cycle's pop, so
+  // no word is dropped whatever beat_ready does. Rows of idles, markers and
+  // frame starts need no room and are always taken.
+  assign queue_room = (QUEUE_BITS + 1)'(QUEUE_DEPTH) - count_q - (QUEUE_BITS + 1)'(entry_count);
+
+  always_comb begin
+    head_need = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_need = head_need + RANK_BITS'(head_entry[lane]);
+    end
+  end
+
+  assign row_fits = (QUEUE_BITS + 1)'(head_need) <= queue_room;
+
+  // An abort waits for room for a whole row. Overflow pulses that arrive while
+  // the queue is full then merge into one abort beat.
+  assign abort_fits = row_valid_q ? (count_q == '0) : (count_q <= (QUEUE_BITS + 1)'(QUEUE_DEPTH - LANES));
+
+  // Sampled on the falling edge, once the reset of the rising edge has acted
+  always @(negedge clk) begin
+    assert (!(rst_n && int'(count_q) + int'(entry_count) > QUEUE_DEPTH))
+      else $error("deskew word queue overrun");
+  end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin

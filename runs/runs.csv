@@ -1,0 +1,5 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+r01,d2c56df,cad_port,synthesis,,,,,,5211.0,36515 cells (33256 logic) at ROB_DEPTH 12; SLVT 6.9%
+r02,d2c56df,cad_port,placement,0.0354,0.0,-0.0162,,,,ideal clocks; SS; 5% OCV; 10% macro derate; 52.0% utilization; SLVT 2.0%
+r03,d2c56df,cad_top,synthesis,,,,,,6855.8,47025 cells (43358 logic); cad_port as black box; SLVT 7.9%
+r04,d2c56df,cad_top,floorplan,,,,,,,die 461.052 x 230.526 um; four partitions and twelve macros placed

@@ -289,12 +289,18 @@ module cad_window
     logic [3:0] first_code;
     logic [3:0] next_code;
 
+    // Candidate positions are parameters, because Verilator evaluates a
+    // constant function in a select at run time, loops and modulo included.
     for (genvar c = 0; c < FIRST_COUNT; c++) begin : g_first
-      assign first_candidate[c] = base_bytes[pattern_candidate(0, i, c)*8 +: 8];
+      localparam int POSITION = pattern_candidate(0, i, c);
+
+      assign first_candidate[c] = base_bytes[POSITION*8 +: 8];
     end
 
     for (genvar c = 0; c < NEXT_COUNT; c++) begin : g_next
-      assign next_candidate[c] = s1_data[pattern_candidate(1, i, c)*8 +: 8];
+      localparam int POSITION = pattern_candidate(1, i, c);
+
+      assign next_candidate[c] = s1_data[POSITION*8 +: 8];
     end
 
     localparam logic [63:0] FIRST_CODES = pattern_codes(0, i);
@@ -507,25 +513,25 @@ module cad_window
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !$past(read_enable && tgt_valid && s0_beat == out_index)
     || s1_source != SOURCE_WINDOW);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !out_load || credits != 3'd0 || credit_return);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     credits + 3'(credit_return) <= 3'(TGT_CREDITS));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !(s0_valid && s0_is_pattern) || s0_distance != 4'd0 && s0_phase < s0_distance);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !(s0_valid && s0_is_pattern && !s0_first)
     || last_pattern && last_count == 5'd16 && last_distance == s0_distance
        && s0_phase == 4'((5'(last_phase) + 5'd16) % 5'(s0_distance)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(negedge clk) disable iff (!rst_n)
     !s0_valid || s0_is_end
     || s0_count != 5'd0 && 5'(s0_source_offset) + s0_count <= 5'd16);
 

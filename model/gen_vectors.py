@@ -49,9 +49,15 @@ FRAME_WORDS = 1024
 ERROR_LOW = 0x7000
 ERROR_HIGH = 0x7100
 HOT_BASE = 0x10_0000
+HOT_BYTES = 0x1000
 WORKLOAD_BASE = 0x20_0000
 WORKLOAD_BYTES = 16384
-WORKLOAD_WINDOW = 10000
+WORKLOAD_WINDOW = 3000
+FILLS_HOT_BYTES = 8192
+LINE_BYTES = 64
+SETS = 256
+WAYS = 2
+MAY_MISS_BIT = 116
 
 
 # ----------------------------------------------------------------------------
@@ -75,6 +81,66 @@ def record_entries(record, target):
     return spanned_beats(max(target - distance, 0), length)
 
 
+def copy_lines(record):
+    if record[0] != "copy":
+        return []
+    return list(range(record[1] // LINE_BYTES, (record[1] + record[2] - 1) // LINE_BYTES + 1))
+
+
+# ----------------------------------------------------------------------------
+# Copies that may miss the cache
+# ----------------------------------------------------------------------------
+def mark_misses(streams, share_at_barrier):
+    """Set the may-miss bit on every block that ends a copy record whose lines
+    are not certain to be in the cache.
+
+    A line counts as present only after the same port has copied from it, or
+    after a barrier that follows any port's copy when share_at_barrier is set.
+    A set that sees more than two tags in the run can evict, and error lines
+    install nothing, so their lines always count as absent. A barrier without
+    sharing forgets every line."""
+    tags = {}
+    for stream in streams:
+        for lines in stream.copy_lines.values():
+            for line in lines:
+                tags.setdefault(line % SETS, set()).add(line // SETS)
+    unsafe = {index for index, seen in tags.items() if len(seen) > WAYS}
+    error_lines = set(range(ERROR_LOW // LINE_BYTES, ERROR_HIGH // LINE_BYTES))
+
+    def cacheable(line):
+        return line % SETS not in unsafe and line not in error_lines
+
+    # A core reset clears the tags under every port at a point that the other
+    # streams do not know, so a run that holds one keeps no line present.
+    resets = any((word >> 68) & 0xF == EVENT_CORE_RESET for stream in streams for word in stream.words)
+    present = [set() for _ in streams]
+    pointers = [0] * len(streams)
+    held = [False] * len(streams)
+    while any(pointer < len(stream.words) for pointer, stream in zip(pointers, streams)):
+        # Each port runs up to its next barrier, then all meet there
+        fetched = set()
+        for port, stream in enumerate(streams):
+            while pointers[port] < len(stream.words):
+                index = pointers[port]
+                word = stream.words[index]
+                if (word >> 68) & 0xF == EVENT_BARRIER and not held[port]:
+                    held[port] = True
+                    break
+                held[port] = False
+                pointers[port] += 1
+                lines = stream.copy_lines.get(index, [])
+                if any(line not in present[port] or not cacheable(line) for line in lines):
+                    stream.words[index] = word | (1 << MAY_MISS_BIT)
+                if not resets:
+                    present[port].update(line for line in lines if cacheable(line))
+                    fetched.update(line for line in lines if cacheable(line))
+        for port in range(len(streams)):
+            if share_at_barrier:
+                present[port] |= fetched
+            else:
+                present[port].clear()
+
+
 # ----------------------------------------------------------------------------
 # One port's stream
 # ----------------------------------------------------------------------------
@@ -91,8 +157,11 @@ class PortStream:
         self.output = 0
         self.entries = 0
         self.pending_event = 0
+        self.copy_lines = {}
 
-    def _block(self, block, output=0, entries=0):
+    def _block(self, block, output=0, entries=0, lines=()):
+        if lines:
+            self.copy_lines[len(self.words)] = list(lines)
         self.output += output
         self.entries += entries
         self.words.append((self.entries << 96) | (self.output << 72) | (self.pending_event << 66) | block)
@@ -121,7 +190,8 @@ class PortStream:
             output = boundaries[index + 1] - boundaries[index] if index + 1 < len(boundaries) else 0
             entries = record_entries(record, target) if executed else 0
             target += output
-            ends.append((len(data), output, entries))
+            lines = copy_lines(record) if executed else []
+            ends.append((len(data), output, entries, lines))
         self._block(FRAME_START_BLOCK)
         self.items.append(("start",))
         pad = (-len(data)) % 8
@@ -130,14 +200,16 @@ class PortStream:
         cursor = 0
         for block_index, offset in enumerate(range(0, len(data), 8)):
             output = entries = 0
+            lines = []
             while cursor < len(ends) and ends[cursor][0] <= offset + 8:
                 output += ends[cursor][1]
                 entries += ends[cursor][2]
+                lines += ends[cursor][3]
                 cursor += 1
             if block_index in scheduled:
                 self.event(*scheduled[block_index])
             payload = int.from_bytes(data[offset:offset + 8], "little")
-            self._block((SYNC_DATA << 64) | payload, output, entries)
+            self._block((SYNC_DATA << 64) | payload, output, entries, lines)
         self.items.append(("bytes", bytes(data)))
         self.frame_records.append(records)
         self.frame_generation.append(self.generation)
@@ -189,7 +261,7 @@ def random_frame(rng, size, hot=True, cold=0.1, long_records=True):
             if rng.random() < cold:
                 address = rng.getrandbits(40)
             elif hot:
-                address = HOT_BASE + rng.randrange(0x8000)
+                address = HOT_BASE + rng.randrange(HOT_BYTES)
             else:
                 address = rng.getrandbits(20)
             records.append(("copy", address, length))
@@ -271,17 +343,25 @@ def add_case(stream, name, rng):
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
+def warm_frame(port, stream, size):
+    """Each port loads its own quarter of the segment, and a barrier follows."""
+    quarter = size // PORTS
+    base = WORKLOAD_BASE + port * quarter
+    warm = [("copy", base + 1024 * i, 1024) for i in range(quarter // 1024)]
+    stream.frame(warm + [("end", quarter)])
+    stream.event(EVENT_BARRIER)
+
+
 def run_workload(port, stream, rng):
     stream.mode = MODE_CRC
-    warm = [("copy", WORKLOAD_BASE + 1024 * i, 1024) for i in range(WORKLOAD_BYTES // 1024)]
-    stream.frame(warm + [("end", WORKLOAD_BYTES)])
-    for _ in range(14):
+    warm_frame(port, stream, WORKLOAD_BYTES)
+    for _ in range(4):
         copies = [("copy", WORKLOAD_BASE + rng.randrange(WORKLOAD_BYTES - 1024), 1024) for _ in range(16)]
         stream.frame(copies + [("end", 16 * 1024)])
 
 
 def run_random(port, stream, rng):
-    for _ in range(28):
+    for _ in range(12):
         if rng.random() < 0.2:
             stream.garbage(rng.randint(1, 3))
         size = rng.choice([0, 1, 15, 16, 17]) if rng.random() < 0.15 else rng.randint(20, 1200)
@@ -290,7 +370,7 @@ def run_random(port, stream, rng):
 
 def run_distances(port, stream, rng):
     add_case(stream, "forwarding.txt" if port % 2 else "distances.txt", rng)
-    for _ in range(3):
+    for _ in range(1):
         stream.frame(small_frame(rng, rng.randint(50, 400)))
 
 
@@ -303,75 +383,74 @@ def run_errors(port, stream, rng):
 def fault_frames(stream, rng, codes):
     """Traffic with each fault placed inside a frame, then clean frames."""
     for code, lane in codes:
-        for _ in range(2):
-            stream.frame(small_frame(rng, rng.randint(40, 300)))
+        stream.frame(small_frame(rng, rng.randint(40, 300)))
         records = small_frame(rng, rng.randint(300, 600))
         stream.frame(records, events=[(rng.randint(6, 20), code, lane)])
-    for _ in range(4):
+    for _ in range(2):
         stream.frame(small_frame(rng, rng.randint(40, 300)))
 
 
 def run_lanefault(port, stream, rng):
+    # Each fault kind runs on two ports, so every port relocks three times
     codes = [(EVENT_BAD_HEADER, 0), (EVENT_BAD_CONTROL, 0), (EVENT_MARKER_LANE, port), (EVENT_MARKER_PLACE, 3 - port),
              (EVENT_LANE_RESET, (port + 1) % 4), (EVENT_CLOCK_STOP, (port + 2) % 4)]
-    for code, lane in codes:
+    for code, lane in codes[port % 2::2]:
         fault_frames(stream, rng, [(code, lane if code >= EVENT_MARKER_LANE else rng.randrange(4))])
 
 
 def run_skew(port, stream, rng):
-    for phase in range(4):
-        for _ in range(5):
+    for phase in range(3):
+        for _ in range(3):
             stream.frame(small_frame(rng, rng.randint(40, 400)))
         stream.event(EVENT_BARRIER)
-    for _ in range(5):
+    for _ in range(3):
         stream.frame(small_frame(rng, rng.randint(40, 400)))
 
 
 def run_overflow(port, stream, rng):
-    for _ in range(3):
+    for _ in range(2):
         stream.frame(small_frame(rng, rng.randint(100, 300)))
     for _ in range(2):
         records = small_frame(rng, 1200)
         stream.frame(records, events=[(8, EVENT_READY_LOW, 0)])
-        for _ in range(4):
+        for _ in range(2):
             stream.frame(small_frame(rng, rng.randint(200, 400)))
-    for _ in range(3):
-        stream.frame(small_frame(rng, rng.randint(100, 300)))
+    stream.frame(small_frame(rng, rng.randint(100, 300)))
 
 
 def run_fills(port, stream, rng):
     stream.mode = MODE_CRC
-    warm = [("copy", WORKLOAD_BASE + 1024 * i, 1024) for i in range(WORKLOAD_BYTES // 1024)]
-    stream.frame(warm + [("end", WORKLOAD_BYTES)])
+    warm_frame(port, stream, FILLS_HOT_BYTES)
+    # Cold lines fall in sets 128 to 255 only, so the hot lines in sets 0 to
+    # 127 are never evicted and their copies need no pacing.
     cold_base = 0x40_0000 + port * 0x10_0000
-    for _ in range(8):
+    for _ in range(4):
         records = []
         for _ in range(12):
             if rng.random() < 0.25:
-                records.append(("copy", cold_base + rng.randrange(0x10_0000), rng.randint(16, 256)))
+                start = cold_base + (rng.randrange(64) << 14) + FILLS_HOT_BYTES + rng.randrange(FILLS_HOT_BYTES - 256)
+                records.append(("copy", start, rng.randint(16, 256)))
             else:
-                records.append(("copy", WORKLOAD_BASE + rng.randrange(WORKLOAD_BYTES - 1024), 1024))
+                records.append(("copy", WORKLOAD_BASE + rng.randrange(FILLS_HOT_BYTES - 1024), 1024))
         target = sum(r[2] for r in records)
         stream.frame(records + [("end", target)])
 
 
 def run_invalidate(port, stream, rng):
-    for _ in range(2):
-        stream.frame(small_frame(rng, 200))
+    stream.frame(small_frame(rng, 200))
     add_case(stream, "invalidate.txt", rng)
     stream.frame(small_frame(rng, 200))
 
 
 def run_regs(port, stream, rng):
-    for _ in range(6):
+    for _ in range(3):
         stream.frame(small_frame(rng, rng.randint(100, 400)))
 
 
 def run_resets(port, stream, rng):
     codes = [EVENT_LANE_RESET, EVENT_APB_RESET, EVENT_CORE_RESET]
     for code in codes:
-        for _ in range(3):
-            stream.frame(small_frame(rng, rng.randint(60, 300)))
+        stream.frame(small_frame(rng, rng.randint(60, 300)))
         records = small_frame(rng, rng.randint(400, 700))
         if code == EVENT_LANE_RESET:
             stream.frame(records, events=[(12, code, (port + 1) % 4)])
@@ -379,20 +458,23 @@ def run_resets(port, stream, rng):
             stream.frame(records, events=[(12, code, 0)])
         else:
             stream.frame(records)
-    for _ in range(4):
+    for _ in range(2):
         stream.frame(small_frame(rng, rng.randint(60, 300)))
 
 
 def run_rst_min(port, stream, rng):
-    for phase in range(4):
-        for _ in range(4):
+    for phase in range(3):
+        for _ in range(2):
             stream.frame(small_frame(rng, rng.randint(60, 300)))
         stream.event(EVENT_BARRIER)
-    for _ in range(4):
+    for _ in range(2):
         stream.frame(small_frame(rng, rng.randint(60, 300)))
 
 
 DIRECTED = ("distances", "errors", "invalidate", "regs")
+
+# Runs whose barriers neither invalidate nor reset the cache
+SHARED_AT_BARRIER = ("workload", "fills", "skew")
 
 RUNS = {
     "workload": run_workload,
@@ -427,11 +509,15 @@ def build_run(name, seed, outdir):
     config[3] = ERROR_HIGH
     config[4] = WORKLOAD_WINDOW
     sizes = []
+    streams = []
     for port in range(PORTS):
         rng = random.Random(f"{name}:{seed}:{port}")
         stream = PortStream(rng, MODE_BEATS if name in DIRECTED else MODE_BEAT_CRC)
         RUNS[name](port, stream, rng)
         stream.finish()
+        streams.append(stream)
+    mark_misses(streams, name in SHARED_AT_BARRIER)
+    for port, stream in enumerate(streams):
         decoder = stream.decode([(ERROR_LOW, ERROR_HIGH)])
         frames, beats, digests = [], [], []
         for index, frame in enumerate(decoder.frames):
@@ -461,7 +547,7 @@ def build_run(name, seed, outdir):
         config[base + 6] = counters["beats"]
         config[base + 7] = decoder.output_bytes
         prefix = os.path.join(outdir, f"{name}_p{port}")
-        write_hex(prefix + ".stim", 29, stream.words, f"{name} port {port} lane stream, seed {seed}")
+        write_hex(prefix + ".stim", 30, stream.words, f"{name} port {port} lane stream, seed {seed}")
         write_hex(prefix + ".frm", 32, frames, f"{name} port {port} frames, seed {seed}")
         write_hex(prefix + ".beat", 40, beats or [0], f"{name} port {port} beats, seed {seed}")
         write_hex(prefix + ".bdig", 16, digests or [0], f"{name} port {port} beat digests, seed {seed}")

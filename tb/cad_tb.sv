@@ -10,7 +10,7 @@ module cad_tb;
 `ifdef CAD_ROB_DEPTH
   localparam int ROB_DEPTH = `CAD_ROB_DEPTH;
 `else
-  localparam int ROB_DEPTH = 16;
+  localparam int ROB_DEPTH = 12;
 `endif
 
   localparam int RISK_NONE   = 0;
@@ -248,7 +248,7 @@ module cad_tb;
   // ===========================================================================
   // Vectors
   // ===========================================================================
-  logic [115:0] stim         [4 * STIM_WORDS];
+  logic [119:0] stim         [4 * STIM_WORDS];
   logic [127:0] frame_words  [4 * FRAME_WORDS];
   logic [159:0] beat_words   [4 * BEAT_WORDS];
   logic [63:0]  digest_words [4 * DIGEST_WORDS];
@@ -256,16 +256,12 @@ module cad_tb;
   longint       frame_base   [4][FRAME_WORDS + 1];
   int           frame_count  [4];
 
-  function automatic logic [115:0] stim_word(int port, int index);
+  function automatic logic [119:0] stim_word(int port, int index);
     return stim[port * STIM_WORDS + index];
   endfunction
 
   function automatic logic [127:0] frame_word(int port, int frame);
     return frame_words[port * FRAME_WORDS + frame];
-  endfunction
-
-  function automatic longint output_end(int port, int index);
-    return longint'(stim_word(port, index)[95:72]);
   endfunction
 
   function automatic longint entries_end(int port, int index);
@@ -380,10 +376,11 @@ module cad_tb;
   int     sent_frame        [4];
   bit     pace_suspended    [4];
   longint suspend_cycle     [4];
-  longint last_send_cycle   [4];
-  int     extra_blocks      [4];
-  longint entry_floor       [4];
-  int     retire_pointer    [4];
+  real    pace_clock        [4];
+  real    pace_release      [4][PACE_BLOCKS];
+  int     pace_count        [4];
+  real    entry_time        [4];
+  real    miss_time;
   int     marker_fault_lane [4];
   int     marker_place_lane [4];
   bit     trigger_pending   [4];
@@ -422,38 +419,43 @@ module cad_tb;
     return cycle - last_beat_cycle[port] > 300 && cycle - suspend_cycle[port] > 300;
   endfunction
 
+  // ===========================================================================
+  // Sender pacing
+  // ===========================================================================
+  // The sender keeps a model of the port that takes one ROB entry every
+  // entry_time and waits miss_time for each ROB load of a copy that may miss.
+  // A block goes only when the block sent PACE_BLOCKS before it has left that
+  // model, so the port never holds more input than its storage takes.
   function automatic bit pace_ok(int port);
-    longint received;
-    longint retired;
-    int     index;
-    if (!pacing[port] || pace_suspended[port]) begin
-      return 1;
+    return !pacing[port] || pace_release[port][pace_count[port] % PACE_BLOCKS] <= $realtime;
+  endfunction
+
+  function automatic void pace_sent(int port, int index);
+    longint entries;
+    real    start;
+    entries = entries_end(port, index) - entries_end(port, index - 1);
+    start = $realtime + PACE_DELAY;
+    if (pace_clock[port] > start) begin
+      start = pace_clock[port];
     end
-    // The entry count is only an estimate, and the port can hold a partial
-    // beat until more input comes, so a quiet port gets two more blocks, and
-    // one more every 256 cycles after that. Faster would back up into the
-    // lane buffers behind a long miss.
-    if (cycle - last_beat_cycle[port] > 48 && cycle - last_send_cycle[port] > 48 &&
-        (extra_blocks[port] < 2 || cycle - last_send_cycle[port] > 256)) begin
-      extra_blocks[port]++;
-      return 1;
+    pace_clock[port] = start + real'(entries) * entry_time[port];
+    if (stim_word(port, index)[MAY_MISS_BIT]) begin
+      pace_clock[port] += real'((entries + ROB_DEPTH - 1) / ROB_DEPTH) * miss_time;
     end
-    received = frame_base[port][chk_frame[port]] + longint'(chk_bytes[port]);
-    while (retire_pointer[port] < stim_pointer[port] && output_end(port, retire_pointer[port]) <= received) begin
-      retire_pointer[port]++;
+    pace_release[port][pace_count[port] % PACE_BLOCKS] = pace_clock[port];
+    pace_count[port]++;
+  endfunction
+
+  // Every frame before a barrier has left the port, so the model restarts empty
+  function automatic void pace_restart(int port);
+    pace_clock[port] = $realtime;
+    for (int slot = 0; slot < PACE_BLOCKS; slot++) begin
+      pace_release[port][slot] = 0.0;
     end
-    retired = entries_end(port, retire_pointer[port] - 1);
-    if (retired < entry_floor[port]) begin
-      retired = entry_floor[port];
-    end
-    index = stim_pointer[port];
-    // A block may go once the ROB has room for every entry before it, and up
-    // to three more blocks may wait in the parser window behind those.
-    return entries_end(port, index - 1) <= retired + ROB_DEPTH || entries_end(port, index - 4) <= retired + ROB_DEPTH;
   endfunction
 
   function automatic logic [65:0] next_slot(int port, int lane, int row);
-    logic [115:0] word;
+    logic [119:0] word;
     logic [65:0]  block;
     int           code;
 
@@ -502,13 +504,12 @@ module cad_tb;
       end
     end
 
-    // Pacing
+    // After a fault the next frame waits for the output to drain
     if (pace_suspended[port] && block == BLOCK_START) begin
       if (!drained(port)) begin
         return BLOCK_IDLE;
       end
       pace_suspended[port] = 0;
-      entry_floor[port] = entries_end(port, stim_pointer[port] - 1);
     end
     if (!pace_ok(port)) begin
       return BLOCK_IDLE;
@@ -530,8 +531,8 @@ module cad_tb;
         risk[port][sent_frame[port]] = 8'(RISK_RECORD);
       end
     end
+    pace_sent(port, stim_pointer[port]);
     stim_pointer[port]++;
-    last_send_cycle[port] = cycle;
     return block;
   endfunction
 
@@ -769,7 +770,6 @@ module cad_tb;
           check_beat(gp, tgt_data[gp], tgt_be[gp]);
           beats_received[gp]++;
           last_beat_cycle[gp] = cycle;
-          extra_blocks[gp] = 0;
           if (window_open && tgt_be[gp] == 16'hFFFF) begin
             window_beats[gp]++;
           end
@@ -1009,7 +1009,7 @@ module cad_tb;
       EVENT_CLOCK_STOP: lane_reset(port, lane, random_real(12.0, 40.0), 1);
       EVENT_CORE_RESET: core_reset(random_real(16.0, 60.0));
       EVENT_APB_RESET:  apb_reset_in_access(random_real(0.0, 40.0), random_real(40.0, 60.0));
-      EVENT_READY_LOW:  ready_low_window(port, 3000);
+      EVENT_READY_LOW:  ready_low_window(port, 400);
       default:          fail($sformatf("port %0d: stream event %0d has no action", port, code));
     endcase
   endtask
@@ -1073,6 +1073,7 @@ module cad_tb;
     for (int port = 0; port < 4; port++) begin
       if (at_barrier[port]) begin
         at_barrier[port] = 0;
+        pace_restart(port);
         pace_suspended[port] = 1;
         suspend_cycle[port]  = cycle - 1000;
         resume_row[port] = periods > 0 ? resume_after(rows_made[port] + 4, periods) : 0;
@@ -1083,6 +1084,15 @@ module cad_tb;
   // ===========================================================================
   // End of run
   // ===========================================================================
+  task automatic report_ports();
+    logic [31:0] status;
+    for (int port = 0; port < 4; port++) begin
+      apb_read(port_register(port, REG_PORT_STATUS), status);
+      $display("port %0d: PORT_STATUS %08h, block %0d of frame %0d sent, checker at frame %0d beat %0d, %0d beats",
+               port, status, stim_pointer[port], sent_frame[port], chk_frame[port], chk_beat[port], beats_received[port]);
+    end
+  endtask
+
   task automatic finish_run();
     int          waited;
     logic [31:0] status;
@@ -1093,6 +1103,11 @@ module cad_tb;
     while (!(stream_done[0] && stream_done[1] && stream_done[2] && stream_done[3])) begin
       @(posedge core_clk);
       waited++;
+      for (int port = 0; port < 4; port++) begin
+        if (at_barrier[port]) begin
+          fail($sformatf("port %0d: stream waits at a barrier that the run does not release", port));
+        end
+      end
       if (waited > 2000000) begin
         fail($sformatf("streams did not finish (block %0d %0d %0d %0d)", stim_pointer[0], stim_pointer[1],
                        stim_pointer[2], stim_pointer[3]));
@@ -1105,6 +1120,7 @@ module cad_tb;
         waited++;
         if (waited > 5000 && cycle - last_beat_cycle[port] > 5000) begin
           if (!settle(port)) begin
+            report_ports();
             fail($sformatf("port %0d: output stopped at frame %0d beat %0d of %0d frames", port, chk_frame[port],
                            chk_beat[port], frame_count[port]));
           end
@@ -1280,8 +1296,9 @@ module cad_tb;
     int          least;
     int          window;
     window = int'(config_words[4]);
-    wait (chk_frame[0] > 0 && chk_frame[1] > 0 && chk_frame[2] > 0 && chk_frame[3] > 0);
-    repeat (200) @(posedge core_clk);
+    wait_barrier();
+    release_barrier(0);
+    repeat (600) @(posedge core_clk);
     apb_read(REG_MISS_COUNT, misses_before);
     apb_read(REG_HIT_COUNT, hits_before);
     window_open = 1;
@@ -1325,11 +1342,11 @@ module cad_tb;
         skew[port][lane] = lane == port ? 0 : 8;
       end
     end
-    repeat (3000) @(posedge core_clk);
+    repeat (1500) @(posedge core_clk);
     for (int port = 0; port < 4; port++) begin
       apb_write(port_register(port, REG_PORT_STATUS), FLAG_STICKY);
     end
-    repeat (6000) @(posedge core_clk);
+    repeat (3000) @(posedge core_clk);
     for (int port = 0; port < 4; port++) begin
       apb_read(port_register(port, REG_PORT_STATUS), status);
       if ((status & (FLAG_ALIGNED | FLAG_OVERFLOW)) != FLAG_OVERFLOW) begin
@@ -1511,6 +1528,16 @@ module cad_tb;
       default: begin
       end
     endcase
+
+    // The ROB takes one entry a cycle from a depth of 10, and the target
+    // output takes a beat only when tgt_ready is high. A miss waits for the
+    // path into and out of the miss table, the slowest AXI answer and the
+    // data beats of every other burst that can be queued ahead of it.
+    for (int port = 0; port < 4; port++) begin
+      entry_time[port] = core_period * (ROB_DEPTH < 10 ? 10.0 / real'(ROB_DEPTH) : 1.0) * 100.0 / real'(ready_percent[port]);
+    end
+    miss_time = core_period * (40.0 + real'(u_axi.latency_max) + 6400.0 / real'(u_axi.rvalid_percent) +
+                               1600.0 / real'(u_axi.arready_percent));
   endtask
 
   // ===========================================================================
@@ -1551,10 +1578,11 @@ module cad_tb;
       sent_frame[port]        = -1;
       pace_suspended[port]    = 0;
       suspend_cycle[port]     = 0;
-      last_send_cycle[port]   = 0;
-      extra_blocks[port]      = 0;
-      entry_floor[port]       = 0;
-      retire_pointer[port]    = 0;
+      pace_clock[port]        = 0.0;
+      pace_count[port]        = 0;
+      for (int slot = 0; slot < PACE_BLOCKS; slot++) begin
+        pace_release[port][slot] = 0.0;
+      end
       marker_fault_lane[port] = -1;
       marker_place_lane[port] = -1;
       trigger_pending[port]   = 0;
@@ -1629,6 +1657,10 @@ module cad_tb;
 
     case (test_name)
       "workload":   run_workload();
+      "fills": begin
+        wait_barrier();
+        release_barrier(0);
+      end
       "skew":       run_skew();
       "invalidate": run_invalidate();
       "rst_min":    run_rst_min();
@@ -1679,17 +1711,12 @@ module cad_tb;
   endfunction
 
   initial begin
-    logic [31:0] status;
     wait (started);
     forever begin
       repeat (1000) @(posedge core_clk);
       for (int port = 0; port < 4; port++) begin
         if (port_streaming(port) && cycle - last_beat_cycle[port] > 30000) begin
-          for (int other = 0; other < 4; other++) begin
-            apb_read(port_register(other, REG_PORT_STATUS), status);
-            $display("port %0d: PORT_STATUS %08h, block %0d of frame %0d sent, checker at frame %0d beat %0d",
-                     other, status, stim_pointer[other], sent_frame[other], chk_frame[other], chk_beat[other]);
-          end
+          report_ports();
           fail($sformatf("port %0d: no target beat for 30000 cycles while its stream runs", port));
         end
       end

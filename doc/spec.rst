@@ -204,16 +204,33 @@ ROB, ``ROB_DEPTH`` entries                  0 guaranteed    One 8-byte copy reco
 Total                                       272             21.8 ns of input at 12.5 bytes per ns
 ==========================================  ==============  =================================================
 
-A port therefore absorbs any stall of retirement up to 21 ns. A sender that
-can stall the port for longer must pace its stream. Behind every copy record
-that may miss the cache, it sends idle rows for the miss latency less 21 ns,
-one row for every 2.56 ns. The miss latency is counted from the copy record's
-last block at the lane pins to the return of its missed beats at the
-partition, so it contains the AXI read latency of the line, the fill and the
-replay. Idle rows are removed without using storage only while the deskew
-queue has room, so the idles must directly follow the copy record. A receiver
-that holds ``tgt_ready`` low for more than 21 ns needs the same pacing. A
-stream that is not paced can overflow a lane buffer, with the outcome given
+The table is the capacity of the storage. The rate at which a backlog drains
+again is lower, because a beat of 16 bytes leaves against 12.5 bytes of
+input. At a skew of 4 blocks on a stream of data blocks alone, a stall of
+about 7 ns was the longest without overflow in the unit tests of the lanes
+and deskew, since the early lane overflows while the backlog drains. The
+pacing rule below is therefore written against idle rows, which cost no
+storage.
+
+Idle rows, marker rows and frame start rows carry no data, and the deskew
+removes them at once whatever the parser does, provided that no more than 10
+words of data lie between the point of the stall and the idles. A sender that
+can stall the port must therefore pace its stream as follows:
+
+* Behind every copy record that may miss the cache, it sends idle rows
+  directly after the copy record, for the miss latency, one row for every
+  2.56 ns. The miss latency is counted from the copy record's last block at
+  the lane pins to the return of its missed beats at the partition, so it
+  contains the AXI read latency of the line, the fill and the replay.
+* It sends no more records than the port retires. A port retires one ROB
+  entry per cycle, and a record takes one entry for every 16 source bytes it
+  touches (a 1,024-byte copy at a random offset takes 65), so a stream of
+  copies or short records needs idle rows between records to match the
+  entry rate, and no more than 96 bytes may wait in the port beyond it.
+* A receiver that holds ``tgt_ready`` low needs the same idle rows for the
+  time it is low.
+
+A stream that is not paced can overflow a lane buffer, with the outcome given
 in section 2.6.
 
 3. Units

@@ -17,10 +17,10 @@ include flow/flow.mk
 # ---------------------------------------------------------------------------
 # Sign-off groups run in CI
 # ---------------------------------------------------------------------------
-# Mutants join these once every bench run passes
+# Function checks of both levels, mutants included
 signoff-function:
-	signoff run signoff/cad_top.toml --only lock,design,bench
-	signoff run signoff/cad_port.toml --only lock,design,bench
+	signoff run signoff/cad_top.toml --only lock,design,bench,mutants
+	signoff run signoff/cad_port.toml --only lock,design,bench,mutants
 
 signoff-early: $(BUILD)/cad_port/3_place.odb $(BUILD)/cad_top/1_synth.v
 	signoff run signoff/cad_port.toml --early $(BUILD)/cad_port/3_place.odb

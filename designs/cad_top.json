@@ -246,6 +246,7 @@
   "spec": "doc/spec.rst",
   "model": "model/cad_model.py",
   "macros": [
+    "cad_port",
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeregfile_64x64"

@@ -3,3 +3,6 @@ r01,d2c56df,cad_port,synthesis,,,,,,5211.0,36515 cells (33256 logic) at ROB_DEPT
 r02,d2c56df,cad_port,placement,0.0354,0.0,-0.0162,,,,ideal clocks; SS; 5% OCV; 10% macro derate; 52.0% utilization; SLVT 2.0%
 r03,d2c56df,cad_top,synthesis,,,,,,6855.8,47025 cells (43358 logic); cad_port as black box; SLVT 7.9%
 r04,d2c56df,cad_top,floorplan,,,,,,,die 461.052 x 230.526 um; four partitions and twelve macros placed
+r05,89f7135,cad_top,bench,,,,,,,12 of 12 runs pass in 20.5 s; hit_beats_per_kcycle 967 at ROB_DEPTH 12
+r06,89f7135,cad_port,signoff function,,,,,,,lock design bench mutants PASS; 5 survivors noted; 3.5 min
+r07,89f7135,cad_top,bench depths,,,,,,,ROB_DEPTH 8: random fails (OVERFLOW) and 774 beats per kcycle; ROB_DEPTH 24: 12 of 12 pass and 966

@@ -78,7 +78,30 @@ R15    high       A lane reset falls while the core runs. With an   Assertion an
 3. Status
 =========
 
-Each covering test records its result with the run that produced it, and the
-README's results table names the run and the commit of each figure. The
-routed-top items (R9, and the outline of R10 at RTL freeze) can run only once
-a routed top exists.
+The state of each covering test at commit ``89f7135`` is listed in the
+following table. Figures name their run in ``runs/``.
+
+=====  ======================================================================
+ID     State
+=====  ======================================================================
+R1     ``workload`` gives 967 full beats per 1,000 cycles and ``random`` passes
+       with throttled ``tgt_ready`` (r05)
+R2     Rate measured at depth 12 (967, r05) and 24 (966, r07); at depth 8 the
+       ``random`` run fails with OVERFLOW and is open (r07)
+R3     The assertion stands in ``cad_req_xbar`` and held in every run (r05);
+       the pipeline model passes
+R4     ``distances`` passes (r05)
+R5     ``fills`` passes (r05); the pipeline model passes
+R6     ``lanefault`` passes (r05)
+R7     Open: no scan shift simulation exists yet
+R8     ``distances`` and the model tests pass (r05)
+R9     Open: no routed top yet
+R10    The floorplan check passes at both levels (r02, r04); the outline is
+       recomputed at RTL freeze
+R11    ``resets`` and ``rst_min`` pass, with the AXI slave's reset check (r05)
+R12    ``random`` and ``distances`` pass (r05)
+R13    ``overflow`` and ``skew`` pass (r05); the drain limit at four blocks
+       of skew is about 7 ns, as the specification states
+R14    ``invalidate`` passes (r05); the pipeline model passes
+R15    ``lanefault``, ``resets`` and ``rst_min`` pass (r05)
+=====  ======================================================================

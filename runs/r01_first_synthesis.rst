@@ -44,3 +44,10 @@ a disturbed block), the parser's 32-byte window with its placement and shift
 network takes about 4,000 cells, and the window's short-distance pattern
 logic about 3,500. No function was cut and nothing was added to reach a size.
 The partition stays well inside its ceiling of 52,000.
+
+Later run
+=========
+
+The CI run of commit ``3335313`` (r08, 8 threads) synthesized 36,582 cells
+after the deskew change and placed the partition with +58.0 ps of setup
+slack, 51.7% utilization and 2.2% SLVT.

@@ -6,3 +6,4 @@ r04,d2c56df,cad_top,floorplan,,,,,,,die 461.052 x 230.526 um; four partitions an
 r05,89f7135,cad_top,bench,,,,,,,12 of 12 runs pass in 20.5 s; hit_beats_per_kcycle 967 at ROB_DEPTH 12
 r06,89f7135,cad_port,signoff function,,,,,,,lock design bench mutants PASS; 5 survivors noted; 3.5 min
 r07,89f7135,cad_top,bench depths,,,,,,,ROB_DEPTH 8: random fails (OVERFLOW) and 774 beats per kcycle; ROB_DEPTH 24: 12 of 12 pass and 966
+r08,3335313,cad_port,placement,0.0580,0.0,-0.0162,,,,CI run at 8 threads after the deskew change: 36582 cells synthesized; 34802 placed; 51.7% utilization; SLVT 2.2%

@@ -6,7 +6,7 @@ source flow/lib/kit.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/lib/checks.tcl
 
-set out     build/$design
+set out     [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$design"}]
 set reports $out/reports
 file mkdir $reports
 

@@ -6,7 +6,7 @@ yosys -import
 source flow/lib/kit.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
-set out     build/$design
+set out     [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/$design"}]
 set reports $out/reports
 file mkdir $reports
 

@@ -310,8 +310,8 @@ module cad_tb;
   // Clocks
   // ===========================================================================
   initial begin
-    core_clk = 0;
     wait (clocks_started);
+    core_clk = 0;
     forever begin
       #(core_period / 2.0) core_clk = ~core_clk;
     end
@@ -322,8 +322,8 @@ module cad_tb;
   end
 
   initial begin
-    apb_clk = 0;
     wait (clocks_started);
+    apb_clk = 0;
     #3.3;
     forever begin
       #5.0 apb_clk = ~apb_clk;
@@ -331,8 +331,8 @@ module cad_tb;
   end
 
   initial begin
-    scan_clk = 0;
     wait (clocks_started);
+    scan_clk = 0;
     #1.7;
     forever begin
       #5.0 scan_clk = ~scan_clk;
@@ -578,10 +578,10 @@ module cad_tb;
     for (genvar gl = 0; gl < 4; gl++) begin : g_lane
       initial begin
         logic [65:0] block;
-        rx_clk[gp][gl]   = 0;
         rx_valid[gp][gl] = 0;
         rx_block[gp][gl] = BLOCK_IDLE;
         wait (clocks_started);
+        rx_clk[gp][gl]   = 0;
         #(rx_phase[gp][gl]);
         forever begin
           if (rx_stopped[gp][gl]) begin
@@ -1486,7 +1486,7 @@ module cad_tb;
         rx_delay[port][lane]   = random_real(0.1, 1.0);
         skew[port][lane]       = 0;
         rx_stopped[port][lane] = 0;
-        rx_rst_n[port][lane]   = 0;
+        rx_rst_n[port][lane]   = 1;
         lane_count[port][lane] = 0;
       end
     end
@@ -1561,8 +1561,8 @@ module cad_tb;
     $display("run %s seed %0d core period %0.3f ns, ROB depth %0d", test_name, seed, core_period, ROB_DEPTH);
 
     // Bench state
-    core_rst_n  = 0;
-    apb_rst_n   = 0;
+    core_rst_n  = 1;
+    apb_rst_n   = 1;
     apb_psel    = 0;
     apb_penable = 0;
     apb_pwrite  = 0;
@@ -1616,6 +1616,19 @@ module cad_tb;
       apb_length  = 100.0;
       lane_length = 50.0;
     end
+
+    // Every reset falls from high and only then do the clocks start. From a
+    // random start a reset that began low would give its asynchronous clears
+    // no edge, and a clock that fell at time 0 would fire the RTL's assertions.
+    #0.1;
+    core_rst_n = 0;
+    apb_rst_n  = 0;
+    for (int port = 0; port < 4; port++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        rx_rst_n[port][lane] = 0;
+      end
+    end
+    #0.1;
     clocks_started = 1;
     fork
       begin

@@ -7,7 +7,8 @@ NUM_CORES  ?= 4
 BUILD      := build
 export NUM_CORES
 
-.PHONY: all ci model signoff-function signoff-early picture
+.PHONY: all ci model signoff-function signoff-early picture port top signoff \
+        signoff-port signoff-top
 
 all: ci
 
@@ -25,6 +26,22 @@ signoff-function:
 signoff-early: $(BUILD)/cad_port/3_place.odb $(BUILD)/cad_top/1_synth.v
 	signoff run signoff/cad_port.toml --early $(BUILD)/cad_port/3_place.odb
 	signoff run signoff/cad_top.toml --early $(BUILD)/cad_top/1_synth.v
+
+# ---------------------------------------------------------------------------
+# Both levels to GDS and the whole sign-off
+# ---------------------------------------------------------------------------
+# The partition is signed off first, because the top's check of its levels
+# reads the partition's own run.
+port: final-port views-port
+top: port final-top
+
+signoff-port: port
+	signoff run signoff/cad_port.toml
+
+signoff-top: top signoff-port
+	signoff run signoff/cad_top.toml
+
+signoff: signoff-top
 
 # ---------------------------------------------------------------------------
 # Protocol models, outside CI

@@ -19,13 +19,14 @@ RUN_OR    = $(OPENROAD) -no_init -threads $(NUM_CORES) -exit
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_CACHE   = build/flow/lib
 RTL_FILES   = $(sort $(wildcard rtl/*.sv))
-FLOW_LIB    = flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl
+FLOW_LIB    = flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl
 
 PORT_DIR = build/cad_port
 TOP_DIR  = build/cad_top
 
 .PHONY: FORCE flow-libs synth-port floorplan-port shift-sdc-port gpl-port \
-        place-port cts-port abstract-port synth-top floorplan-top sdc-top ci-flow \
+        place-port cts-port grt-port route-port final-port views-port synth-top \
+        floorplan-top sdc-top place-top cts-top grt-top route-top final-top ci-flow \
         ci-floorplan-check floorplan-check floorplan-check-bad floorplan-check-top
 
 # ----------------------------------------------------------------------------
@@ -47,12 +48,13 @@ $(LIB_CACHE)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 # Partition cad_port
 # ----------------------------------------------------------------------------
 PORT_SETUP = flow/cad_port/setup.tcl
+PORT_RTL   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/cad_port.json"))["files"]))')
 PORT_SDC   = $(wildcard constraints/cad_port/*.sdc constraints/common/*.sdc)
 
 synth-port: $(PORT_DIR)/1_synth.v
 $(PORT_DIR)/1_synth.v: FORCE | $(KIT_UNPACKED)
 	@$(STAGE) --stamp $(PORT_DIR)/stamps/1_synth --log $(PORT_DIR)/logs/1_synth.log \
-	  --inputs $(RTL_FILES) flow/lib/synth.tcl flow/lib/kit.tcl $(PORT_SETUP) \
+	  --inputs $(PORT_RTL) flow/lib/synth.tcl flow/lib/kit.tcl $(PORT_SETUP) \
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_port $(YOSYS) -q -l $(PORT_DIR)/logs/1_synth.yosys.log -c flow/lib/synth.tcl
 	@$(PYTHON) flow/lib/cells.py $(PORT_DIR)/reports/synth_stat.json cad_port
@@ -71,35 +73,16 @@ shift-sdc-port: $(PORT_DIR)/2_floorplan.odb
 	  --inputs $< $(FLOW_LIB) flow/lib/check_sdc.tcl $(PORT_SETUP) $(PORT_SDC) $(STAGE_ENV) -- \
 	  env BLOCK=cad_port MODE=shift $(RUN_OR) flow/lib/check_sdc.tcl
 
-gpl-port: $(PORT_DIR)/3_1_gpl.odb
-$(PORT_DIR)/3_1_gpl.odb: $(PORT_DIR)/2_floorplan.odb FORCE
-	@$(STAGE) --stamp $(PORT_DIR)/stamps/3_1_gpl --log $(PORT_DIR)/logs/3_1_gpl.log \
-	  --inputs $< $(FLOW_LIB) flow/lib/global_place.tcl $(PORT_SETUP) $(PORT_SDC) \
-	  --outputs $@ $(STAGE_ENV) -- \
-	  env BLOCK=cad_port $(RUN_OR) flow/lib/global_place.tcl
-
-place-port: $(PORT_DIR)/3_place.odb
-$(PORT_DIR)/3_place.odb: $(PORT_DIR)/3_1_gpl.odb FORCE
-	@$(STAGE) --stamp $(PORT_DIR)/stamps/3_place --log $(PORT_DIR)/logs/3_place.log \
-	  --inputs $< $(FLOW_LIB) flow/lib/place.tcl $(PORT_SETUP) $(PORT_SDC) \
-	  --outputs $@ $(STAGE_ENV) -- \
-	  env BLOCK=cad_port $(RUN_OR) flow/lib/place.tcl
-
-cts-port: $(PORT_DIR)/4_cts.odb
-$(PORT_DIR)/4_cts.odb: $(PORT_DIR)/3_place.odb FORCE
-	@$(STAGE) --stamp $(PORT_DIR)/stamps/4_cts --log $(PORT_DIR)/logs/4_cts.log \
-	  --inputs $< $(FLOW_LIB) flow/cad_port/clock.tcl $(PORT_SETUP) $(PORT_SDC) \
-	  --outputs $@ $(STAGE_ENV) -- \
-	  env BLOCK=cad_port $(RUN_OR) flow/cad_port/clock.tcl
-
-# The top takes the partition as a macro, abstracted from its floorplan
-# until the partition is routed.
-abstract-port: $(PORT_DIR)/cad_port.lef
-$(PORT_DIR)/cad_port.lef: $(PORT_DIR)/2_floorplan.odb FORCE
-	@$(STAGE) --stamp $(PORT_DIR)/stamps/abstract --log $(PORT_DIR)/logs/abstract.log \
-	  --inputs $< $(FLOW_LIB) flow/lib/abstract.tcl $(PORT_SETUP) \
-	  --outputs $@ $(STAGE_ENV) -- \
-	  env BLOCK=cad_port $(RUN_OR) flow/lib/abstract.tcl
+# The top takes the routed partition as a macro: its abstract and one
+# timing view a corner, each written in a session of its own.
+PORT_VIEWS = $(PORT_DIR)/cad_port.lef $(foreach corner,SS TT FF,$(PORT_DIR)/cad_port_$(corner).lib)
+views-port: $(PORT_VIEWS)
+$(PORT_DIR)/cad_port.lef: $(PORT_DIR)/cad_port_SS.lib
+$(PORT_DIR)/cad_port_%.lib: $(PORT_DIR)/6_final.odb FORCE
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/views_$* --log $(PORT_DIR)/logs/views_$*.log \
+	  --inputs $< $(PORT_DIR)/6_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
+	  --outputs $@ $(if $(filter SS,$*),$(PORT_DIR)/cad_port.lef) $(STAGE_ENV) -- \
+	  env BLOCK=cad_port CORNER=$* TIMING_VIEW=1 $(RUN_OR) flow/lib/views.tcl
 
 # ----------------------------------------------------------------------------
 # Top cad_top
@@ -116,9 +99,9 @@ $(TOP_DIR)/1_synth.v: FORCE | $(KIT_UNPACKED)
 	@$(PYTHON) flow/lib/cells.py $(TOP_DIR)/reports/synth_stat.json cad_top
 
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_DIR)/cad_port.lef FORCE
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_VIEWS) FORCE
 	@$(STAGE) --stamp $(TOP_DIR)/stamps/2_floorplan --log $(TOP_DIR)/logs/2_floorplan.log \
-	  --inputs $(TOP_DIR)/1_synth.v $(PORT_DIR)/cad_port.lef $(FLOW_LIB) flow/lib/pins.tcl \
+	  --inputs $(TOP_DIR)/1_synth.v $(PORT_VIEWS) $(FLOW_LIB) flow/lib/pins.tcl \
 	    $(TOP_SETUP) flow/cad_top/floorplan.tcl $(TOP_SDC) \
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_top $(RUN_OR) flow/cad_top/floorplan.tcl
@@ -131,6 +114,75 @@ sdc-top: $(TOP_DIR)/2_floorplan.odb
 	    --inputs $< $(FLOW_LIB) flow/lib/check_sdc.tcl $(TOP_SETUP) $(TOP_SDC) $(STAGE_ENV) -- \
 	    env BLOCK=cad_top MODE=$$mode $(RUN_OR) flow/lib/check_sdc.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Placement to GDS, the same stages at both levels
+# ----------------------------------------------------------------------------
+# $(call back_end,LEVEL,DIR,SETUP,SDC,CLOCK_SCRIPT,EXTRA_VIEWS)
+define back_end
+$(2)/3_1_gpl.odb: $(2)/2_floorplan.odb FORCE
+	@$$(STAGE) --stamp $(2)/stamps/3_1_gpl --log $(2)/logs/3_1_gpl.log \
+	  --inputs $$< $$(FLOW_LIB) flow/lib/global_place.tcl $(3) $(4) \
+	  --outputs $$@ $$(STAGE_ENV) -- \
+	  env BLOCK=$(1) $$(RUN_OR) flow/lib/global_place.tcl
+
+$(2)/3_place.odb: $(2)/3_1_gpl.odb FORCE
+	@$$(STAGE) --stamp $(2)/stamps/3_place --log $(2)/logs/3_place.log \
+	  --inputs $$< $$(FLOW_LIB) flow/lib/place.tcl $(3) $(4) \
+	  --outputs $$@ $$(STAGE_ENV) -- \
+	  env BLOCK=$(1) $$(RUN_OR) flow/lib/place.tcl
+
+$(2)/4_1_cts.odb: $(2)/3_place.odb FORCE
+	@$$(STAGE) --stamp $(2)/stamps/4_1_cts --log $(2)/logs/4_1_cts.log \
+	  --inputs $$< $$(FLOW_LIB) $(5) $(3) $(4) \
+	  --outputs $$@ $$(STAGE_ENV) -- \
+	  env BLOCK=$(1) $$(RUN_OR) $(5)
+
+$(2)/4_cts.odb: $(2)/4_1_cts.odb FORCE
+	@$$(STAGE) --stamp $(2)/stamps/4_cts --log $(2)/logs/4_cts.log \
+	  --inputs $$< $$(FLOW_LIB) flow/lib/shift_hold.tcl $(3) $(4) \
+	  --outputs $$@ $$(STAGE_ENV) -- \
+	  env BLOCK=$(1) $$(RUN_OR) flow/lib/shift_hold.tcl
+
+$(2)/5_1_grt.odb: $(2)/4_cts.odb FORCE
+	@$$(STAGE) --stamp $(2)/stamps/5_1_grt --log $(2)/logs/5_1_grt.log \
+	  --inputs $$< $$(FLOW_LIB) flow/lib/global_route.tcl $(3) $(4) \
+	  --outputs $$@ $$(STAGE_ENV) -- \
+	  env BLOCK=$(1) $$(RUN_OR) flow/lib/global_route.tcl
+
+$(2)/5_2_route.odb: $(2)/5_1_grt.odb FORCE
+	@$$(STAGE) --stamp $(2)/stamps/5_2_route --log $(2)/logs/5_2_route.log \
+	  --inputs $$< $$(FLOW_LIB) flow/lib/detail_route.tcl $(3) \
+	  --outputs $$@ $$(STAGE_ENV) -- \
+	  env BLOCK=$(1) $$(RUN_OR) flow/lib/detail_route.tcl
+
+$(2)/6_final.odb: $(2)/5_2_route.odb FORCE
+	@$$(STAGE) --stamp $(2)/stamps/6_final --log $(2)/logs/6_final.log \
+	  --inputs $$< $$(FLOW_LIB) flow/lib/final.tcl $(3) \
+	  --outputs $$@ $(2)/6_final.def $(2)/6_final.v $$(STAGE_ENV) -- \
+	  env BLOCK=$(1) $$(RUN_OR) flow/lib/final.tcl
+
+$(2)/6_final.gds: $(2)/6_final.odb $(6) FORCE
+	@$$(STAGE) --stamp $(2)/stamps/6_gds --log $(2)/logs/6_gds.log \
+	  --inputs $(2)/6_final.def flow/lib/gds.sh $(6) \
+	  --outputs $$@ $$(STAGE_ENV) -- \
+	  flow/lib/gds.sh $(1) $(2) $(6)
+endef
+
+$(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/6_final.gds))
+
+gpl-port: $(PORT_DIR)/3_1_gpl.odb
+place-port: $(PORT_DIR)/3_place.odb
+cts-port: $(PORT_DIR)/4_cts.odb
+grt-port: $(PORT_DIR)/5_1_grt.odb
+route-port: $(PORT_DIR)/5_2_route.odb
+final-port: $(PORT_DIR)/6_final.gds
+place-top: $(TOP_DIR)/3_place.odb
+cts-top: $(TOP_DIR)/4_cts.odb
+grt-top: $(TOP_DIR)/5_1_grt.odb
+route-top: $(TOP_DIR)/5_2_route.odb
+final-top: $(TOP_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -51,6 +51,7 @@ output_ns = [0.0, 3.0]
 
 # ---- test pins in functional mode ----
 [[timing.port]]
-name     = ["scan_in"]
-modes    = ["func"]
-input_ns = [0.0, 0.5]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]

@@ -82,6 +82,26 @@ set_input_delay  {*}$core_outside -max 200 $core_reset
 set_input_delay  {*}$core_outside -min   0 $core_reset
 
 # ----------------------------------------------------------------------------
+# Scan pins in functional mode
+# ----------------------------------------------------------------------------
+# The chains are idle here, but scan_in still reaches the first scan input
+# of each chain and scan_out is driven by the last flop. Chains 4 to 7 keep
+# the core budget, and each lane chain is timed against its own lane clock.
+set core_scan_in  [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$core_outside -max 500 $core_scan_in
+set_input_delay  {*}$core_outside -min   0 $core_scan_in
+set_output_delay {*}$core_outside -max 500 $core_scan_out
+set_output_delay {*}$core_outside -min -20 $core_scan_out
+
+foreach lane {0 1 2 3} {
+    set_input_delay  -clock l${lane}_rx_clk -max 1000 [get_ports "scan_in\[$lane\]"]
+    set_input_delay  -clock l${lane}_rx_clk -min    0 [get_ports "scan_in\[$lane\]"]
+    set_output_delay -clock l${lane}_rx_clk -max 1000 [get_ports "scan_out\[$lane\]"]
+    set_output_delay -clock l${lane}_rx_clk -min    0 [get_ports "scan_out\[$lane\]"]
+}
+
+# ----------------------------------------------------------------------------
 # Lanes
 # ----------------------------------------------------------------------------
 # The top passes the lane pins through, so their window stands as given at

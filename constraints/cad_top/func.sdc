@@ -80,11 +80,39 @@ set_output_delay {*}$apb_outside -min    0 $apb_outputs
 # ----------------------------------------------------------------------------
 # Scan inputs in functional mode
 # ----------------------------------------------------------------------------
-# The chains are idle here, but their pins still reach the partitions' scan
-# inputs, so they keep the partition port budget.
-set scan_inputs [get_ports scan_in*]
-set_input_delay  {*}$core_outside -max 500 $scan_inputs
-set_input_delay  {*}$core_outside -min   0 $scan_inputs
+# The chains are idle here, but scan_in still reaches each chain's first
+# scan input and scan_out is driven by its last flop. Each pin is timed in
+# its chain's domain: partition chains 8P to 8P+3 on their lane clocks, the
+# other partition chains and top chains 32 to 34 on core_clk, and chain 35
+# on apb_clk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set port 0} {$port < 4} {incr port} {
+    foreach lane {0 1 2 3} {
+        set chain [expr {8 * $port + $lane}]
+        set clock p${port}_l${lane}_rx_clk
+        set_input_delay  -clock $clock -max 1000 [get_ports "scan_in\[$chain\]"]
+        set_input_delay  -clock $clock -min    0 [get_ports "scan_in\[$chain\]"]
+        set_output_delay -clock $clock -max 1000 [get_ports "scan_out\[$chain\]"]
+        set_output_delay -clock $clock -min    0 [get_ports "scan_out\[$chain\]"]
+    }
+    for {set chain [expr {8 * $port + 4}]} {$chain < 8 * $port + 8} {incr chain} {
+        lappend core_scan_in  "scan_in\[$chain\]"
+        lappend core_scan_out "scan_out\[$chain\]"
+    }
+}
+foreach chain {32 33 34} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_outside -max 500 [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -min   0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min   0 [get_ports $core_scan_out]
+set_input_delay  {*}$apb_outside  -max 4000 [get_ports {scan_in[35]}]
+set_input_delay  {*}$apb_outside  -min    0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_outside  -max 4000 [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_outside  -min    0 [get_ports {scan_out[35]}]
 
 # ----------------------------------------------------------------------------
 # Lanes, north edge

@@ -66,6 +66,41 @@ clock_tree_synthesis \
 foreach {iterm partner} $partners {
     $iterm connect [$partner getNet]
 }
+
+# ----------------------------------------------------------------------------
+# Lane trees in their strips
+# ----------------------------------------------------------------------------
+# New buffers join no group, so the legalizer would move each lane tree out
+# of its fenced strip. Every cell between a lane clock pin and the lane's
+# flops joins the strip's group first.
+for {set lane 0} {$lane < 4} {incr lane} {
+    set group [$block findGroup lane${lane}_rx]
+    set nets [list [[$block findBTerm l${lane}_rx_clk] getNet]]
+    set joined 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+            if {[$inst getGroup] ne $group} {
+                if {[$inst getGroup] ne "NULL"} {
+                    [$inst getGroup] removeInst $inst
+                }
+                $group addInst $inst
+                incr joined
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    flow_figure lane${lane}_tree_cells $joined
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -87,4 +122,4 @@ estimate_parasitics -placement
 report_clock_skew > $reports/4_cts_skew.txt
 report_setup_figures cts
 check_constrained $reports/4_cts_check_setup.txt
-write_db $out/4_cts.odb
+write_db $out/4_1_cts.odb

@@ -4,11 +4,13 @@
 
 source flow/lib/stage.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_views SS
 read_verilog $out/1_synth.v
 link_design $design
 barred_cells
+scan_swap
 
 # ----------------------------------------------------------------------------
 # Outline

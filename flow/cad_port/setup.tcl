@@ -7,7 +7,7 @@ set design cad_port
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-set rtl_files          [lsort [glob rtl/*.sv]]
+set rtl_files          [lsort [exec python3 -c {import json; print(" ".join(json.load(open("designs/cad_port.json"))["files"]))}]]
 set black_boxes        {}
 set blocks             {}
 set macros             {fakeregfile_64x64}
@@ -36,11 +36,22 @@ set pin_layer_ns       M5
 set supply_layer       M6
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 3 are the lanes and 4 to 7 the core, by the clock that each
+# flop's clock pin traces back to.
+set scan_chains        {l0_rx_clk {0} l1_rx_clk {1} l2_rx_clk {2} l3_rx_clk {3} core_clk {4 5 6 7}}
+set scan_band          10
+set scan_mux_cell      AO22x1_ASAP7_75t_L
+set scan_inverter_cell INVx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Placement, routing and repair
 # ----------------------------------------------------------------------------
 set signal_layers      M2-M5
 set clock_layers       M4-M5
 set max_layer          M5
+set route_adjustment   0.25
 set place_density      0.62
 set utilization_max    0.68
 set setup_margin       0.0

@@ -7,26 +7,97 @@ source flow/lib/stage.tcl
 load_stage 3_place
 read_checked_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M7
+
+# The estimate takes this layer for every clock net that drives no register.
+# It is the trunk's layer at minimum width, so the trunk estimate is slow.
+set_wire_rc -clock -layer $trunk_wire_layer
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set db [ord::get_db]
 
 # ----------------------------------------------------------------------------
-# Trunk
+# Helpers
 # ----------------------------------------------------------------------------
-# The root mux drives a trunk from the southwest corner to the centre of the
-# die on M6 and M7 at double width and spacing, repeated by BUFx12f about
-# every 120 um, so that the 525 um to the farthest partition pin stays
-# inside 330 ps.
-create_ndr -name clock_trunk \
-    -width   {M6 0.064 M7 0.064} \
-    -spacing {M6 0.064 M7 0.064}
+proc add_clock_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
 
-# The root mux is found as the driver of the net at the partitions' core_clk
-# pins, because the wrapper leaves no instance of its own after synthesis.
+# Every clock net at and below a net, through clock gates and other
+# combinational cells, up to registers, memories and partitions.
+proc clock_nets_below {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets {*}[clock_nets_below [$output getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+# Late arrival of the rising clock at a pin, in ps.
+proc clock_arrival {pin_name} {
+    set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+    set latest -Inf
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return [expr {$latest * 1e12}]
+}
+
+proc arrival_spread {pins} {
+    sta::worst_slack_cmd max
+    set times {}
+    foreach pin $pins {
+        lappend times [clock_arrival $pin]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
+}
+
+# ----------------------------------------------------------------------------
+# Partition latency
+# ----------------------------------------------------------------------------
+# The partition's timing view gives the earliest and latest clock tree path
+# from its core_clk pin to a sink, and the midpoint stands for its mean.
+set views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "build"}]
+set view_file $views/cad_port/cad_port_SS.lib
+if {![file exists $view_file]} {
+    error "$view_file is missing, so the partition latency is unknown"
+}
+set handle [open $view_file]
+set view [read $handle]
+close $handle
+set tree_path {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+if {![regexp {pin\("core_clk"\)\s*\{(.*?)\n    \}} $view -> clock_pin] ||
+    ![regexp [format $tree_path min] $clock_pin -> view_min] ||
+    ![regexp [format $tree_path max] $clock_pin -> view_max]} {
+    error "$view_file gives no clock tree path at core_clk"
+}
+set partition_latency [expr {($view_min + $view_max) / 2}]
+flow_figure partition_latency_ps [format "%.1f (view %.1f to %.1f)" $partition_latency $view_min $view_max]
+
+# ----------------------------------------------------------------------------
+# Root and sinks
+# ----------------------------------------------------------------------------
+# The floorplan fixed the root mux at the southwest corner. Every sink of
+# its net other than the partitions moves to the own-sink tree below.
+set ports {u_port0 u_port1 u_port2 u_port3}
 set root_net [[[$block findInst u_port0] findITerm core_clk] getNet]
 set root_mux ""
 foreach iterm [$root_net getITerms] {
@@ -37,48 +108,247 @@ foreach iterm [$root_net getITerms] {
 if {$root_mux eq ""} {
     error "no driver on [$root_net getName]"
 }
-assign_ndr -ndr clock_trunk -net [$root_net getName]
+$root_net setSigType CLOCK
 
-set root_x [lindex [$root_mux getOrigin] 0]
-set root_y [lindex [$root_mux getOrigin] 1]
-set trunk_length [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
-set repeaters [expr {int(ceil([ord::dbu_to_microns $trunk_length] / $trunk_repeat))}]
+set own_iterms {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getInst] getName] in $ports} {
+        $iterm disconnect
+    } else {
+        lappend own_iterms $iterm
+        $iterm disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+# The H-tree runs along the band htree_drop below the partitions' south edge.
+# Its split lies at the middle of the die, between ports 1 and 2.
+set pins {}
+foreach port $ports {
+    set box [[[$block findInst $port] findITerm core_clk] getBBox]
+    lappend pins [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+}
+set htree_y [expr {[lindex $pins 1] - [ord::microns_to_dbu $htree_drop]}]
+set split_x [expr {([lindex $pins 2] + [lindex $pins 4]) / 2}]
+set west_x  [expr {([lindex $pins 0] + [lindex $pins 2]) / 2}]
+set east_x  [expr {([lindex $pins 4] + [lindex $pins 6]) / 2}]
+
+lassign [$root_mux getLocation] root_x root_y
+set rise [expr {$htree_y - $root_y}]
+set trunk_length [expr {$rise + $split_x - $root_x}]
+set segments [expr {int(ceil([ord::dbu_to_microns $trunk_length] / $trunk_repeat))}]
 flow_figure trunk_um [format %.0f [ord::dbu_to_microns $trunk_length]]
-flow_figure trunk_repeaters $repeaters
+flow_figure branch_um [format %.0f [ord::dbu_to_microns [expr {[lindex $pins 6] - $split_x + [lindex $pins 7] - $htree_y}]]]
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# Repeaters are spread evenly along the path north from the root mux to the
+# band and then east to the split, the first one beside the mux.
+set net $root_net
+set trunk_nets [list $root_net]
+for {set index 0} {$index < $segments} {incr index} {
+    set along [expr {$index * $trunk_length / $segments}]
+    if {$along <= $rise} {
+        set x $root_x
+        set y [expr {$root_y + $along}]
+    } else {
+        set x [expr {$root_x + $along - $rise}]
+        set y $htree_y
+    }
+    set net [add_clock_buffer core_clk_trunk_[expr {$index + 1}] $trunk_buffer $x $y $net]
+    lappend trunk_nets $net
+}
+set trunk_end $net
+flow_figure trunk_repeaters $segments
 
 # ----------------------------------------------------------------------------
 # H-tree to the partitions
 # ----------------------------------------------------------------------------
-# The four partition clock pins sit at the middle of each partition's south
-# edge, and the H-tree splits at the centre into equal branches to them.
-set taps {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "cad_port"} continue
-    set iterm [$inst findITerm core_clk]
-    set box [$iterm getBBox]
-    lappend taps [$iterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+set split [add_clock_buffer core_clk_split $trunk_buffer $split_x $htree_y $trunk_end]
+set west  [add_clock_buffer core_clk_branch_west $trunk_buffer $west_x $htree_y $split]
+set east  [add_clock_buffer core_clk_branch_east $trunk_buffer $east_x $htree_y $split]
+lappend trunk_nets $split $west $east
+
+set index 0
+foreach port $ports {x y} $pins {
+    set branch [expr {$index < 2 ? $west : $east}]
+    set leaf [add_clock_buffer core_clk_leaf_$port $trunk_buffer $x $htree_y $branch]
+    [[$block findInst $port] findITerm core_clk] connect $leaf
+    lappend trunk_nets $leaf
+    incr index
 }
-foreach {name x y} $taps {
-    set branch [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    flow_figure branch_um_$name [format %.0f [ord::dbu_to_microns $branch]]
+
+create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # ----------------------------------------------------------------------------
 # Own sinks
 # ----------------------------------------------------------------------------
-# The top's registers and memory clock pins hang on a tree from the centre,
-# with delay added to meet the partitions' mean sink latency.
+# The top's flops, clock gates and memories hang on one root at the split,
+# fed from the trunk's end. Delay buffers go in front of it later.
+set own_root [add_clock_buffer core_clk_own $trunk_buffer $split_x [expr {$htree_y - [ord::microns_to_dbu 4.0]}] $trunk_end]
+foreach iterm $own_iterms {
+    $iterm connect $own_root
+}
+set own_nets [clock_nets_below $own_root]
+
+# Flops (gated ones too) and memory clock pins, for the figures
+set flop_pins {}
+set memory_pins {}
+foreach net $own_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        if {[$master isBlock]} {
+            lappend memory_pins $name
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            lappend flop_pins $name
+        }
+    }
+}
+flow_figure own_clock_nets [llength $own_nets]
+flow_figure own_flops [llength $flop_pins]
+flow_figure own_memories [llength $memory_pins]
+
+# The apb_clk tree starts at the output of its root mux.
+set apb_nets {}
+foreach iterm [[[$block findBTerm apb_clk] getNet] getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+            lappend apb_nets {*}[clock_nets_below [$output getNet]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Memory clocks
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them far
+# ahead of the flops. Each memory clock pin leaves its net for the build and
+# then joins the leaf net of the nearest flop that shared that net.
+set partners {}
+foreach net $own_nets {
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set best Inf
+        foreach sink [$net getITerms] {
+            set master [[$sink getInst] getMaster]
+            if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+            lassign [[$sink getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $sink
+            }
+        }
+        if {$nearest eq ""} {
+            error "no flop shares the clock net of [[$iterm getInst] getName]"
+        }
+        lappend partners $iterm $nearest
+    }
+}
+foreach {iterm partner} $partners {
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Own-sink trees
+# ----------------------------------------------------------------------------
+# Only the listed nets get a tree, so the trunk and H-tree stay as placed.
+detailed_placement
+set tree_nets {}
+foreach net [concat $own_nets $apb_nets] {
+    lappend tree_nets [$net getName]
+}
 clock_tree_synthesis \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -clk_nets $tree_nets \
+    -root_buf [lindex $tree_buffers end] \
+    -buf_list $tree_buffers \
     -sink_clustering_enable \
     -balance_levels
+
+foreach {iterm partner} $partners {
+    $iterm connect [$partner getNet]
+}
 detailed_placement
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_checked_sdc $sdc_func
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Own-sink latency
+# ----------------------------------------------------------------------------
+# The own flops must see the clock when the partitions' flops do, which is
+# the arrival at the partition pins plus the partition's own latency. Delay
+# buffers go in front of the own root, one at a time, while that brings the
+# mean closer.
+set port_pins {}
+foreach port $ports {
+    lappend port_pins $port/core_clk
+}
+set target [expr {[lindex [arrival_spread $port_pins] 2] + $partition_latency}]
+set gap [expr {$target - [lindex [arrival_spread $flop_pins] 2]}]
+set step 0.0
+set delays 0
+set own_inst [$block findInst core_clk_own]
+lassign [$own_inst getLocation] own_x own_y
+while {$gap > $step / 2 && $delays < $delay_buffers_max} {
+    incr delays
+    set own_input [$own_inst findITerm A]
+    $own_input disconnect
+    set delayed [add_clock_buffer core_clk_delay_$delays $delay_buffer $own_x $own_y $trunk_end]
+    $own_input connect $delayed
+    estimate_parasitics -placement
+    set last $gap
+    set gap [expr {$target - [lindex [arrival_spread $flop_pins] 2]}]
+    set step [expr {$last - $gap}]
+}
+flow_figure own_delay_buffers $delays
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Post-tree repair
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+set port_times {}
+foreach pin $port_pins {
+    set time [clock_arrival $pin]
+    lappend port_times $time
+    flow_figure insertion_ps_[lindex [split $pin /] 0] [format %.1f $time]
+}
+set port_mean [expr {[tcl::mathop::+ {*}$port_times] / 4}]
+lassign [arrival_spread $flop_pins] own_min own_max own_mean
+lassign [arrival_spread $memory_pins] memory_min memory_max memory_mean
+flow_figure port_pin_skew_ps [format %.1f [expr {[tcl::mathfunc::max {*}$port_times] - [tcl::mathfunc::min {*}$port_times]}]]
+flow_figure own_flop_latency_ps [format "%.1f to %.1f, mean %.1f" $own_min $own_max $own_mean]
+flow_figure own_memory_latency_ps [format "%.1f to %.1f" $memory_min $memory_max]
+flow_figure partition_sink_mean_ps [format %.1f [expr {$port_mean + $partition_latency}]]
+flow_figure own_minus_partition_ps [format %.1f [expr {$own_mean - $port_mean - $partition_latency}]]
+
 report_clock_skew > $reports/4_cts_skew.txt
+report_clock_latency > $reports/4_cts_latency.txt
 report_setup_figures cts
-write_db $out/4_cts.odb
+check_constrained $reports/4_cts_check_setup.txt
+write_db $out/4_1_cts.odb

@@ -4,11 +4,13 @@
 
 source flow/lib/stage.tcl
 source flow/lib/pins.tcl
+source flow/lib/scan.tcl
 
 read_views SS
 read_verilog $out/1_synth.v
 link_design $design
 barred_cells
+scan_swap
 
 set block [ord::get_db_block]
 
@@ -207,6 +209,54 @@ set axi [ports_of {
     axi_rid axi_rdata axi_rresp axi_rlast axi_rvalid axi_rready
 }]
 place_pin_row $axi south M5 [expr {$die_width / 4}] [expr {3 * $die_width / 4}]
+
+# ----------------------------------------------------------------------------
+# Clock root
+# ----------------------------------------------------------------------------
+# The core_clk root mux is fixed at the southwest corner beside its pin, so
+# that the clock trunk starts there. It is found as the driver of the net at
+# the partitions' core_clk pins, because synthesis leaves it no name of its
+# own. The first free site from root_site eastward avoids the taps.
+set root_net [[[$block findInst [lindex $ports 0]] findITerm core_clk] getNet]
+set root_mux ""
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set root_mux [$iterm getInst]
+    }
+}
+if {$root_mux eq ""} {
+    error "no driver on [$root_net getName]"
+}
+
+set root_y [ord::microns_to_dbu [snap [expr {[lindex $root_site 1] - $core_margin}] $row_pitch]]
+set root_y [expr {$root_y + [ord::microns_to_dbu $core_margin]}]
+set root_x [ord::microns_to_dbu [snap [lindex $root_site 0] $site_step]]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $root_y} {
+        set root_orient [$row getOrient]
+    }
+}
+set root_width [[$root_mux getMaster] getWidth]
+set root_height [[$root_mux getMaster] getHeight]
+set step [ord::microns_to_dbu $site_step]
+set blocked 1
+while {$blocked} {
+    set blocked 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        if {[$box xMin] < $root_x + $root_width && $root_x < [$box xMax] &&
+            [$box yMin] < $root_y + $root_height && $root_y < [$box yMax]} {
+            set root_x [expr {$root_x + $step}]
+            set blocked 1
+            break
+        }
+    }
+}
+$root_mux setOrient $root_orient
+$root_mux setLocation $root_x $root_y
+$root_mux setPlacementStatus FIRM
+flow_figure clock_root "[$root_mux getName] at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]"
 
 # ----------------------------------------------------------------------------
 # Checks

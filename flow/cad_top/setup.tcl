@@ -34,14 +34,37 @@ set tap_distance       25
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
+# The trunk and H-tree run on M6 and M7 at twice the minimum width and
+# spacing. The H-tree runs along the band, htree_drop below the partitions.
+set root_site          {2.0 2.0}
 set trunk_repeat       120.0
+set trunk_buffer       BUFx12f_ASAP7_75t_L
+set trunk_rule         {M6 0.064 M7 0.064}
+set trunk_wire_layer   M7
+set htree_drop         6.0
+set tree_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_buffer       BUFx4_ASAP7_75t_L
+set delay_buffers_max  24
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The partitions carry chains 0 to 31, eight each. The top's own are 32 to
+# 34 in the core domain and 35 on the APB clock.
+set scan_chains        {core_clk {32 33 34} apb_clk {35}}
+set scan_band          10
+set scan_mux_cell      AO22x1_ASAP7_75t_L
+set scan_inverter_cell INVx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Placement, routing and repair
 # ----------------------------------------------------------------------------
 set signal_layers      M2-M7
-set clock_layers       M4-M7
+set clock_layers       M6-M7
 set max_layer          M7
+set route_adjustment   0.25
+set place_density      0.60
+set utilization_max    0.68
 set supply_layer       M9
 set setup_margin       0.0
 set hold_margin        10.0

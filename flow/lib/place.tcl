@@ -12,6 +12,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
+buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -32,10 +32,11 @@ proc read_views {corner} {
         read_lef $kit_lef/$macro.lef
         read_liberty $kit_lib/$macro.lib
     }
+    set views [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : "build"}]
     foreach block $blocks {
-        read_lef build/$block/$block.lef
-        if {[file exists build/$block/${block}_$corner.lib]} {
-            read_liberty build/$block/${block}_$corner.lib
+        read_lef $views/$block/$block.lef
+        if {[file exists $views/$block/${block}_$corner.lib]} {
+            read_liberty $views/$block/${block}_$corner.lib
         } else {
             flow_figure ${block}_liberty "absent, so the block is a black box to timing"
         }

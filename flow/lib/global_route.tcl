@@ -1,0 +1,30 @@
+# ============================================================================
+# global_route.tcl  Global routing and routed-estimate timing
+# ============================================================================
+
+source flow/lib/stage.tcl
+
+load_stage 4_cts
+set ::clock_tree_built 1
+read_checked_sdc $sdc_func
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_setup_figures grt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 1 > $reports/5_1_grt_hold.txt
+
+write_db $out/5_1_grt.odb

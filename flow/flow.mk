@@ -25,7 +25,7 @@ PORT_DIR = build/cad_port
 TOP_DIR  = build/cad_top
 
 .PHONY: FORCE flow-libs synth-port floorplan-port shift-sdc-port gpl-port \
-        place-port cts-port grt-port route-port final-port views-port synth-top \
+        place-port cts-port grt-port route-port final-port abstract-port views-port synth-top \
         floorplan-top sdc-top place-top cts-top grt-top route-top final-top ci-flow \
         ci-floorplan-check floorplan-check floorplan-check-bad floorplan-check-top
 
@@ -73,15 +73,23 @@ shift-sdc-port: $(PORT_DIR)/2_floorplan.odb
 	  --inputs $< $(FLOW_LIB) flow/lib/check_sdc.tcl $(PORT_SETUP) $(PORT_SDC) $(STAGE_ENV) -- \
 	  env BLOCK=cad_port MODE=shift $(RUN_OR) flow/lib/check_sdc.tcl
 
-# The top takes the routed partition as a macro: its abstract and one
-# timing view a corner, each written in a session of its own.
-PORT_VIEWS = $(PORT_DIR)/cad_port.lef $(foreach corner,SS TT FF,$(PORT_DIR)/cad_port_$(corner).lib)
-views-port: $(PORT_VIEWS)
-$(PORT_DIR)/cad_port.lef: $(PORT_DIR)/cad_port_SS.lib
+# The top takes the partition as a macro. Its abstract comes from the
+# floorplan, which already fixes the outline and pins and blocks every layer
+# up to M6, so the top can be floorplanned early. The timing views come from
+# the routed partition, one corner a session.
+abstract-port: $(PORT_DIR)/cad_port.lef
+$(PORT_DIR)/cad_port.lef: $(PORT_DIR)/2_floorplan.odb FORCE
+	@$(STAGE) --stamp $(PORT_DIR)/stamps/abstract --log $(PORT_DIR)/logs/abstract.log \
+	  --inputs $< $(FLOW_LIB) flow/lib/abstract.tcl $(PORT_SETUP) \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  env BLOCK=cad_port $(RUN_OR) flow/lib/abstract.tcl
+
+PORT_LIBS = $(foreach corner,SS TT FF,$(PORT_DIR)/cad_port_$(corner).lib)
+views-port: $(PORT_LIBS)
 $(PORT_DIR)/cad_port_%.lib: $(PORT_DIR)/6_final.odb FORCE
 	@$(STAGE) --stamp $(PORT_DIR)/stamps/views_$* --log $(PORT_DIR)/logs/views_$*.log \
 	  --inputs $< $(PORT_DIR)/6_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
-	  --outputs $@ $(if $(filter SS,$*),$(PORT_DIR)/cad_port.lef) $(STAGE_ENV) -- \
+	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_port CORNER=$* TIMING_VIEW=1 $(RUN_OR) flow/lib/views.tcl
 
 # ----------------------------------------------------------------------------
@@ -99,9 +107,9 @@ $(TOP_DIR)/1_synth.v: FORCE | $(KIT_UNPACKED)
 	@$(PYTHON) flow/lib/cells.py $(TOP_DIR)/reports/synth_stat.json cad_top
 
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_VIEWS) FORCE
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(PORT_DIR)/cad_port.lef FORCE
 	@$(STAGE) --stamp $(TOP_DIR)/stamps/2_floorplan --log $(TOP_DIR)/logs/2_floorplan.log \
-	  --inputs $(TOP_DIR)/1_synth.v $(PORT_VIEWS) $(FLOW_LIB) flow/lib/pins.tcl \
+	  --inputs $(TOP_DIR)/1_synth.v $(PORT_DIR)/cad_port.lef $(FLOW_LIB) flow/lib/pins.tcl \
 	    $(TOP_SETUP) flow/cad_top/floorplan.tcl $(TOP_SDC) \
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_top $(RUN_OR) flow/cad_top/floorplan.tcl
@@ -170,7 +178,7 @@ $(2)/6_final.gds: $(2)/6_final.odb $(6) FORCE
 endef
 
 $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,))
-$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/6_final.gds))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(PORT_LIBS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/6_final.gds))
 
 gpl-port: $(PORT_DIR)/3_1_gpl.odb
 place-port: $(PORT_DIR)/3_place.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl  Abstract and one-corner timing view of a hardened block
+# views.tcl  One-corner timing view of a hardened block
 # ============================================================================
 
 source flow/lib/stage.tcl
@@ -17,6 +17,3 @@ set_propagated_clock [all_clocks]
 read_spef $out/6_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
-if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef
-}

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import sys
 
 import odb
@@ -40,6 +41,8 @@ def main():
     args = parser.parse_args()
 
     try:
+        if not os.path.isfile(args.database):
+            raise RuntimeError("no such file")
         db = odb.dbDatabase.create()
         odb.read_db(db, args.database)
         block = db.getChip().getBlock()

@@ -26,7 +26,7 @@ set lane_skew_max      80.0
 # counted. The memories are sinks as well, because they share the partitions'
 # and the top's leaf nets.
 proc sink_latencies {clock} {
-    set source [get_property [get_ports $clock] arrival_max_rise]
+    set source [get_property [sta::find_pin $clock] arrival_max_rise]
     set sinks [all_registers -clock_pins -clock [get_clocks $clock]]
     if {$clock eq "core_clk"} {
         foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {

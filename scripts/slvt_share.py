@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import sys
 
 import odb
@@ -26,6 +27,8 @@ def signal_pins(master):
 
 
 def measure(path):
+    if not os.path.isfile(path):
+        raise RuntimeError("no such file")
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     chip = db.getChip()

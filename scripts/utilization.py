@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -31,6 +32,8 @@ def main():
 
     try:
         ceiling = read_setting(args.setup, "utilization_max")
+        if not os.path.isfile(args.database):
+            raise RuntimeError("no such file")
         db = odb.dbDatabase.create()
         odb.read_db(db, args.database)
         block = db.getChip().getBlock()

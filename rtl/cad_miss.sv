@@ -154,15 +154,15 @@ module cad_miss (
   logic [33:0] decide_line;
   logic [7:0]  decide_set;
   logic [33:0] alloc_line;
-  logic [3:0]  alloc_index;
+  logic [15:0] alloc_select;
   logic [15:0] line_match;
-  logic [3:0]  match_index;
   logic [15:0] set_way0;
   logic [15:0] set_way1;
   logic        owned0;
   logic        owned1;
   logic        free_any;
-  logic [3:0]  free_index;
+  logic [15:0] free_select;
+  logic        match_open;
   logic        victim_any;
   logic        victim_way;
   logic        join_ok;
@@ -178,26 +178,22 @@ module cad_miss (
     new_waiter       = {decide_port[decide_chosen], decide_tag[decide_chosen], decide_line_addr[1:0]};
   end
 
+  // A line is held by one entry at most, so line_match is one-hot or zero
   always_comb begin
-    match_index = '0;
-    free_any    = 1'b0;
-    free_index  = '0;
+    free_any   = 1'b0;
+    match_open = 1'b0;
     for (int e = 0; e < 16; e++) begin
       line_match[e] = entry_valid[e] && decide_match[e];
-      if (alloc_valid && alloc_index == 4'(e) && alloc_line == decide_line) begin
+      if (alloc_valid && alloc_select[e] && alloc_line == decide_line) begin
         line_match[e] = 1'b1;
       end
       set_way0[e] = entry_valid[e] && entry_line[e][7:0] == decide_set && !entry_way[e];
       set_way1[e] = entry_valid[e] && entry_line[e][7:0] == decide_set && entry_way[e];
-      if (line_match[e]) begin
-        match_index = 4'(e);
+      if (line_match[e] && !entry_replay[e] && !entry_noinstall[e] && entry_count[e] != 3'd4) begin
+        match_open = 1'b1;
       end
-    end
-    for (int e = 15; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        free_any   = 1'b1;
-        free_index = 4'(e);
-      end
+      free_select[e] = !entry_valid[e] && !free_any;
+      free_any       = free_any || !entry_valid[e];
     end
     owned0 = |set_way0;
     owned1 = |set_way1;
@@ -223,10 +219,7 @@ module cad_miss (
   // An entry marked at an invalidation takes no new waiters, because its
   // data may predate the invalidation. The request retries until it frees.
   always_comb begin
-    join_ok  = chosen_valid && (|line_match)
-            && !entry_replay[match_index]
-            && !entry_noinstall[match_index]
-            && entry_count[match_index] != 3'd4;
+    join_ok  = chosen_valid && match_open;
     alloc_ok = chosen_valid && !(|line_match) && free_any && victim_any;
     accept   = join_ok || alloc_ok;
   end
@@ -256,8 +249,8 @@ module cad_miss (
     reject_tag  <= decide_tag;
     alloc_set   <= decide_set;
     alloc_way   <= victim_way;
-    alloc_line  <= decide_line;
-    alloc_index <= free_index;
+    alloc_line   <= decide_line;
+    alloc_select <= free_select;
   end
 
   // ==========================================================================
@@ -266,16 +259,19 @@ module cad_miss (
   logic        ar_valid;
   logic        ar_load;
   logic        ar_any;
+  logic [15:0] ar_select;
   logic [3:0]  ar_index;
+  logic [33:0] ar_line;
 
   always_comb begin
     ar_any   = 1'b0;
     ar_index = '0;
-    for (int e = 15; e >= 0; e--) begin
-      if (entry_ar_pending[e]) begin
-        ar_any   = 1'b1;
-        ar_index = 4'(e);
-      end
+    ar_line  = '0;
+    for (int e = 0; e < 16; e++) begin
+      ar_select[e] = entry_ar_pending[e] && !ar_any;
+      ar_any       = ar_any || entry_ar_pending[e];
+      ar_index     = ar_index | ({4{ar_select[e]}} & 4'(e));
+      ar_line      = ar_line | ({34{ar_select[e]}} & entry_line[e]);
     end
     ar_load = ar_any && (!ar_valid || axi_arready);
   end
@@ -293,7 +289,7 @@ module cad_miss (
   always_ff @(posedge clk) begin
     if (ar_load) begin
       axi_arid   <= ar_index;
-      axi_araddr <= {entry_line[ar_index], 6'b000000};
+      axi_araddr <= {ar_line, 6'b000000};
     end
   end
 
@@ -333,24 +329,39 @@ module cad_miss (
 
   // FIFO place: {err, entry, beat, bank, row, data}
   logic [145:0]      fifo [8];
-  logic [2:0]        fifo_read;
-  logic [2:0]        fifo_write;
+  logic [7:0]        fifo_read;
+  logic [7:0]        fifo_write;
   logic [3:0]        fifo_count;
   logic [3:0]        fifo_count_next;
   logic [1:0]        fifo_wait;
   logic [1:0]        rin_beat;
+  logic [7:0]        rin_set;
+  logic              rin_way;
+  logic [145:0]      head;
   logic              head_err;
   logic [3:0]        head_entry;
 
-  assign rin_beat        = entry_received[rin_id][1:0];
+  always_comb begin
+    rin_beat = '0;
+    rin_set  = '0;
+    rin_way  = 1'b0;
+    for (int e = 0; e < 16; e++) begin
+      if (rin_id == 4'(e)) begin
+        rin_beat = rin_beat | entry_received[e][1:0];
+        rin_set  = rin_set | entry_line[e][7:0];
+        rin_way  = rin_way | entry_way[e];
+      end
+    end
+  end
+
   assign fifo_count_next = fifo_count + {3'b000, rin_valid} - {3'b000, fill_write};
 
   // Gated FIFO places avoid a hold multiplexer on 146 flip-flops each
   logic [145:0] fifo_in;
 
   assign fifo_in = {rin_err, rin_id, rin_beat,
-                    entry_line[rin_id][0], rin_beat,
-                    entry_way[rin_id], entry_line[rin_id][7:1],
+                    rin_set[0], rin_beat,
+                    rin_way, rin_set[7:1],
                     rin_data};
 
   for (genvar i = 0; i < 8; i++) begin : g_fifo
@@ -359,7 +370,7 @@ module cad_miss (
 
     cad_clk_gate u_gate (
       .clk       (clk),
-      .enable    (rin_valid && fifo_write == 3'(i)),
+      .enable    (rin_valid && fifo_write[i]),
       .scan_en   (scan_en),
       .gated_clk (place_clk)
     );
@@ -375,14 +386,18 @@ module cad_miss (
   // register after it falls. The margin of four places covers that beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_read  <= '0;
-      fifo_write <= '0;
+      fifo_read  <= 8'd1;
+      fifo_write <= 8'd1;
       fifo_count <= '0;
       fifo_wait  <= '0;
       rready_reg <= 1'b0;
     end else begin
-      fifo_write <= fifo_write + {2'b00, rin_valid};
-      fifo_read  <= fifo_read + {2'b00, fill_write};
+      if (rin_valid) begin
+        fifo_write <= {fifo_write[6:0], fifo_write[7]};
+      end
+      if (fill_write) begin
+        fifo_read <= {fifo_read[6:0], fifo_read[7]};
+      end
       fifo_count <= fifo_count_next;
       rready_reg <= (fifo_count_next + {3'b000, rready_reg}) <= 4'd4;
       if (fill_write || !fill_head_valid) begin
@@ -393,12 +408,19 @@ module cad_miss (
     end
   end
 
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < 8; i++) begin
+      head = head | ({146{fifo_read[i]}} & fifo[i]);
+    end
+  end
+
   assign fill_head_valid  = fifo_count != 4'd0;
-  assign head_err         = fifo[fifo_read][145];
-  assign head_entry       = fifo[fifo_read][144:141];
-  assign fill_head_bank   = fifo[fifo_read][138:136];
-  assign fill_head_row    = fifo[fifo_read][135:128];
-  assign fill_head_data   = fifo[fifo_read][127:0];
+  assign head_err         = head[145];
+  assign head_entry       = head[144:141];
+  assign fill_head_bank   = head[138:136];
+  assign fill_head_row    = head[135:128];
+  assign fill_head_data   = head[127:0];
   assign fill_block_valid = fill_head_valid && fifo_wait == 2'd2;
   assign fill_block_bank  = fill_head_bank;
 
@@ -415,19 +437,28 @@ module cad_miss (
   // ==========================================================================
   // Tag write at the end of a fill
   // ==========================================================================
-  logic [3:0] tagw_entry;
-  logic       tagw_err;
-  logic       tagw_any;
-  logic [3:0] tagw_index;
+  logic [15:0] tagw_entry;
+  logic        tagw_err;
+  logic        tagw_any;
+  logic [15:0] tagw_select;
+  logic [33:0] tagw_line;
+  logic        tagw_line_way;
+  logic        tagw_line_err;
+  logic        tagw_noinstall;
 
   always_comb begin
-    tagw_any   = 1'b0;
-    tagw_index = '0;
-    for (int e = 15; e >= 0; e--) begin
-      if (entry_tag_pending[e]) begin
-        tagw_any   = 1'b1;
-        tagw_index = 4'(e);
-      end
+    tagw_any       = 1'b0;
+    tagw_line      = '0;
+    tagw_line_way  = 1'b0;
+    tagw_line_err  = 1'b0;
+    tagw_noinstall = 1'b0;
+    for (int e = 0; e < 16; e++) begin
+      tagw_select[e] = entry_tag_pending[e] && !tagw_any;
+      tagw_any       = tagw_any || entry_tag_pending[e];
+      tagw_line      = tagw_line | ({34{tagw_select[e]}} & entry_line[e]);
+      tagw_line_way  = tagw_line_way | (tagw_select[e] && entry_way[e]);
+      tagw_line_err  = tagw_line_err | (tagw_select[e] && entry_err[e]);
+      tagw_noinstall = tagw_noinstall | (tagw_select[e] && entry_noinstall[e]);
     end
   end
 
@@ -443,33 +474,44 @@ module cad_miss (
 
   always_ff @(posedge clk) begin
     if (!tagw_valid) begin
-      tagw_entry   <= tagw_index;
-      tagw_set     <= entry_line[tagw_index][7:0];
-      tagw_way     <= entry_way[tagw_index];
-      tagw_tag     <= entry_line[tagw_index][33:8];
-      tagw_err     <= entry_err[tagw_index];
-      tagw_install <= !entry_err[tagw_index] && !entry_noinstall[tagw_index];
+      tagw_entry   <= tagw_select;
+      tagw_set     <= tagw_line[7:0];
+      tagw_way     <= tagw_line_way;
+      tagw_tag     <= tagw_line[33:8];
+      tagw_err     <= tagw_line_err;
+      tagw_install <= !tagw_line_err && !tagw_noinstall;
     end
   end
 
   // ==========================================================================
   // Replay register
   // ==========================================================================
-  logic [3:0] replay_entry;
-  logic       replay_any;
-  logic [3:0] replay_index;
-  logic [8:0] replay_waiter;
+  logic [15:0] replay_entry;
+  logic        replay_any;
+  logic [15:0] replay_select;
+  logic [33:0] replay_line;
+  logic        replay_line_way;
+  logic        replay_line_err;
+  logic [8:0]  replay_waiter;
 
   always_comb begin
-    replay_any   = 1'b0;
-    replay_index = '0;
-    for (int e = 15; e >= 0; e--) begin
-      if (entry_valid[e] && entry_replay[e]) begin
-        replay_any   = 1'b1;
-        replay_index = 4'(e);
+    replay_any      = 1'b0;
+    replay_line     = '0;
+    replay_line_way = 1'b0;
+    replay_line_err = 1'b0;
+    replay_waiter   = '0;
+    for (int e = 0; e < 16; e++) begin
+      replay_select[e] = entry_valid[e] && entry_replay[e] && !replay_any;
+      replay_any       = replay_any || (entry_valid[e] && entry_replay[e]);
+      replay_line      = replay_line | ({34{replay_select[e]}} & entry_line[e]);
+      replay_line_way  = replay_line_way | (replay_select[e] && entry_way[e]);
+      replay_line_err  = replay_line_err | (replay_select[e] && entry_err[e]);
+      for (int i = 0; i < 4; i++) begin
+        if (replay_select[e] && entry_head[e] == 2'(i)) begin
+          replay_waiter = replay_waiter | entry_waiter[e][i];
+        end
       end
     end
-    replay_waiter = entry_waiter[replay_index][entry_head[replay_index]];
   end
 
   always_ff @(posedge clk) begin
@@ -484,12 +526,12 @@ module cad_miss (
 
   always_ff @(posedge clk) begin
     if (!replay_valid) begin
-      replay_entry <= replay_index;
+      replay_entry <= replay_select;
       replay_port  <= replay_waiter[8:7];
       replay_tag   <= replay_waiter[6:2];
-      replay_addr  <= {entry_line[replay_index], replay_waiter[1:0]};
-      replay_way   <= entry_way[replay_index];
-      replay_err   <= entry_err[replay_index];
+      replay_addr  <= {replay_line, replay_waiter[1:0]};
+      replay_way   <= replay_line_way;
+      replay_err   <= replay_line_err;
     end
   end
 
@@ -505,20 +547,20 @@ module cad_miss (
       entry_tag_pending <= '0;
     end else begin
       for (int e = 0; e < 16; e++) begin
-        if (alloc_ok && free_index == 4'(e)) begin
+        if (alloc_ok && free_select[e]) begin
           entry_valid[e]      <= 1'b1;
           entry_ar_pending[e] <= 1'b1;
         end
-        if (ar_load && ar_index == 4'(e)) begin
+        if (ar_load && ar_select[e]) begin
           entry_ar_pending[e] <= 1'b0;
         end
         if (fill_write && head_entry == 4'(e) && entry_written[e] == 3'd3) begin
           entry_tag_pending[e] <= 1'b1;
         end
-        if (tagw_valid && tagw_entry == 4'(e)) begin
+        if (tagw_valid && tagw_entry[e]) begin
           entry_tag_pending[e] <= 1'b0;
         end
-        if (replay_valid && replay_accept && replay_entry == 4'(e) && entry_count[e] == 3'd1) begin
+        if (replay_valid && replay_accept && replay_entry[e] && entry_count[e] == 3'd1) begin
           entry_valid[e] <= 1'b0;
         end
       end
@@ -527,7 +569,7 @@ module cad_miss (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
-      if (alloc_ok && free_index == 4'(e)) begin
+      if (alloc_ok && free_select[e]) begin
         entry_replay[e]    <= 1'b0;
         entry_received[e]  <= '0;
         entry_written[e]   <= '0;
@@ -536,10 +578,10 @@ module cad_miss (
         entry_count[e]     <= 3'd1;
         entry_head[e]      <= '0;
       end else begin
-        if (join_ok && match_index == 4'(e)) begin
+        if (join_ok && line_match[e]) begin
           entry_count[e] <= entry_count[e] + 3'd1;
         end
-        if (replay_valid && replay_accept && replay_entry == 4'(e)) begin
+        if (replay_valid && replay_accept && replay_entry[e]) begin
           entry_head[e]  <= entry_head[e] + 2'd1;
           entry_count[e] <= entry_count[e] - 3'd1;
         end
@@ -552,7 +594,7 @@ module cad_miss (
             entry_err[e] <= 1'b1;
           end
         end
-        if (tagw_valid && tagw_entry == 4'(e)) begin
+        if (tagw_valid && tagw_entry[e]) begin
           entry_replay[e] <= 1'b1;
         end
         if (inval_start && entry_valid[e]) begin
@@ -570,7 +612,7 @@ module cad_miss (
     logic [33:0] line;
     logic        way;
 
-    assign take_alloc = alloc_ok && free_index == 4'(e);
+    assign take_alloc = alloc_ok && free_select[e];
 
     cad_clk_gate u_line_gate (
       .clk       (clk),
@@ -592,7 +634,7 @@ module cad_miss (
       logic       waiter_clk;
       logic [8:0] waiter;
 
-      assign take_join = join_ok && match_index == 4'(e)
+      assign take_join = join_ok && line_match[e]
                       && entry_head[e] + entry_count[e][1:0] == 2'(i);
 
       cad_clk_gate u_waiter_gate (
@@ -612,8 +654,10 @@ module cad_miss (
 
   // Sampled on the falling edge, once the reset of the rising edge has acted
   always @(negedge clk) begin
-    assert (!(rst_n && join_ok && replay_valid && replay_accept && replay_entry == match_index))
+    assert (!(rst_n && join_ok && replay_valid && replay_accept && |(replay_entry & line_match)))
       else $error("join and replay on one entry");
+    assert (!(rst_n && (line_match & (line_match - 16'd1)) != '0))
+      else $error("one line held by two miss entries");
   end
 
   // ==========================================================================

@@ -89,8 +89,9 @@ module cad_req_xbar (
   // Request queues
   // ==========================================================================
   logic [40:0]           queue [4][8];
-  logic [3:0][2:0]       queue_read;
-  logic [3:0][2:0]       queue_write;
+  logic [3:0][7:0]       queue_read;
+  logic [3:0][7:0]       queue_write;
+  logic [3:0][7:0]       queue_after;
   logic [3:0][3:0]       queue_count;
 
   logic [3:0]            cand_valid;
@@ -128,11 +129,17 @@ module cad_req_xbar (
   end
 
   always_comb begin
+    logic [40:0] head;
+
     for (int p = 0; p < 4; p++) begin
       cand_queued[p] = queue_count[p] != 4'd0;
       cand_valid[p]  = cand_queued[p] || top_valid[p];
-      cand_addr[p]   = cand_queued[p] ? queue[p][queue_read[p]][40:5] : top_addr[p];
-      cand_tag[p]    = cand_queued[p] ? queue[p][queue_read[p]][4:0] : top_tag[p];
+      head           = {41{!cand_queued[p]}} & {top_addr[p], top_tag[p]};
+      for (int i = 0; i < 8; i++) begin
+        head = head | ({41{cand_queued[p] && queue_read[p][i]}} & queue[p][i]);
+      end
+      cand_addr[p] = head[40:5];
+      cand_tag[p]  = head[4:0];
     end
   end
 
@@ -158,15 +165,28 @@ module cad_req_xbar (
     end
   end
 
+  // Read and write places are one-hot rings
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      queue_after[p] = {queue_write[p][6:0], queue_write[p][7]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_read  <= '0;
-      queue_write <= '0;
+      queue_read  <= {4{8'd1}};
+      queue_write <= {4{8'd1}};
       queue_count <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        queue_read[p]  <= queue_read[p] + {2'b00, pop_head[p]};
-        queue_write[p] <= queue_write[p] + {2'b00, reject_here[p]} + {2'b00, push_top[p]};
+        if (pop_head[p]) begin
+          queue_read[p] <= {queue_read[p][6:0], queue_read[p][7]};
+        end
+        if (reject_here[p] && push_top[p]) begin
+          queue_write[p] <= {queue_write[p][5:0], queue_write[p][7:6]};
+        end else if (reject_here[p] || push_top[p]) begin
+          queue_write[p] <= queue_after[p];
+        end
         queue_count[p] <= queue_count[p] + {3'b000, reject_here[p]} + {3'b000, push_top[p]}
                           - {3'b000, pop_head[p]};
       end
@@ -182,8 +202,8 @@ module cad_req_xbar (
       logic        place_clk;
       logic [40:0] place;
 
-      assign take_reject = reject_here[p] && queue_write[p] == 3'(i);
-      assign take_top    = push_top[p] && queue_write[p] + {2'b00, reject_here[p]} == 3'(i);
+      assign take_reject = reject_here[p] && queue_write[p][i];
+      assign take_top    = push_top[p] && (reject_here[p] ? queue_after[p][i] : queue_write[p][i]);
 
       cad_clk_gate u_gate (
         .clk       (clk),
@@ -193,7 +213,7 @@ module cad_req_xbar (
       );
 
       always_ff @(posedge place_clk) begin
-        place <= take_reject ? reject_entry[p] : {top_addr[p], top_tag[p]};
+        place <= ({41{take_reject}} & reject_entry[p]) | ({41{!take_reject}} & {top_addr[p], top_tag[p]});
       end
 
       assign queue[p][i] = place;

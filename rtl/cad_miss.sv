@@ -18,8 +18,6 @@ module cad_miss (
   output logic [3:0]            miss_accept,
   output logic [1:0]            reject_valid,
   output logic [1:0][1:0]       reject_port,
-  output logic [1:0][35:0]      reject_addr,
-  output logic [1:0][4:0]       reject_tag,
   output logic                  alloc_valid,
   output logic [7:0]            alloc_set,
   output logic                  alloc_way,
@@ -103,6 +101,7 @@ module cad_miss (
   // entry allocated by the decision just before is matched by a bypass.
   logic        miss_turn;
   logic        chosen;
+  logic [35:0] chosen_addr;
   logic [33:0] chosen_line;
   logic [15:0] chosen_match;
 
@@ -112,7 +111,8 @@ module cad_miss (
     end else begin
       chosen = miss_valid[1];
     end
-    chosen_line = miss_addr[chosen][35:2];
+    chosen_addr = miss_addr[chosen];
+    chosen_line = chosen_addr[35:2];
     for (int e = 0; e < 16; e++) begin
       chosen_match[e] = entry_valid[e] && entry_line[e] == chosen_line;
     end
@@ -121,8 +121,8 @@ module cad_miss (
   logic [1:0]       decide_valid;
   logic             decide_chosen;
   logic [1:0][1:0]  decide_port;
-  logic [1:0][35:0] decide_addr;
-  logic [1:0][4:0]  decide_tag;
+  logic [35:0]      decide_line_addr;
+  logic [4:0]       decide_tag;
   logic [15:0]      decide_match;
   logic [1:0]       decide_way_valid;
   logic             decide_victim;
@@ -142,15 +142,14 @@ module cad_miss (
   always_ff @(posedge clk) begin
     decide_chosen    <= chosen;
     decide_port      <= miss_port;
-    decide_addr      <= miss_addr;
-    decide_tag       <= miss_tag;
+    decide_line_addr <= chosen_addr;
+    decide_tag       <= miss_tag[chosen];
     decide_match     <= chosen_match;
     decide_way_valid <= miss_way_valid[chosen];
     decide_victim    <= miss_victim[chosen];
   end
 
   logic        chosen_valid;
-  logic [35:0] decide_line_addr;
   logic [33:0] decide_line;
   logic [7:0]  decide_set;
   logic [33:0] alloc_line;
@@ -172,10 +171,9 @@ module cad_miss (
 
   always_comb begin
     chosen_valid     = decide_valid[decide_chosen];
-    decide_line_addr = decide_addr[decide_chosen];
     decide_line      = decide_line_addr[35:2];
     decide_set       = decide_line_addr[9:2];
-    new_waiter       = {decide_port[decide_chosen], decide_tag[decide_chosen], decide_line_addr[1:0]};
+    new_waiter       = {decide_port[decide_chosen], decide_tag, decide_line_addr[1:0]};
   end
 
   // A line is held by one entry at most, so line_match is one-hot or zero
@@ -245,8 +243,6 @@ module cad_miss (
 
   always_ff @(posedge clk) begin
     reject_port <= decide_port;
-    reject_addr <= decide_addr;
-    reject_tag  <= decide_tag;
     alloc_set   <= decide_set;
     alloc_way   <= victim_way;
     alloc_line   <= decide_line;

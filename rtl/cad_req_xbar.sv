@@ -37,8 +37,6 @@ module cad_req_xbar (
   input  logic [3:0]           miss_accept,
   input  logic [1:0]           reject_valid,
   input  logic [1:0][1:0]      reject_port,
-  input  logic [1:0][35:0]     reject_addr,
-  input  logic [1:0][4:0]      reject_tag,
 
   input  logic                 alloc_valid,
   input  logic [7:0]           alloc_set,
@@ -103,13 +101,12 @@ module cad_req_xbar (
   logic [3:0]            reject_here;
   logic [3:0][40:0]      reject_entry;
   logic [3:0]            follow_reject;
-  logic [3:0][40:0]      follow_entry;
 
   // A follower whose leading lookup did not hit goes back to its queue. It
   // is delayed to the timing of a miss decision, so a port never has two
   // rejected requests in one cycle.
   logic [3:0]       follow_wait;
-  logic [3:0][40:0] follow_wait_entry;
+  logic [3:0][40:0] hit_entry_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,11 +118,14 @@ module cad_req_xbar (
     end
   end
 
+  // Either kind of reject is the request that its port's hit stage held two
+  // cycles before, so one delay line per port carries both, and the miss
+  // table returns only the port.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      follow_wait_entry[p] <= {hit_addr[p], hit_tag[p]};
+      hit_entry_wait[p] <= {hit_addr[p], hit_tag[p]};
     end
-    follow_entry <= follow_wait_entry;
+    reject_entry <= hit_entry_wait;
   end
 
   always_comb begin
@@ -145,12 +145,10 @@ module cad_req_xbar (
 
   // Rejected misses re-enter the queue of their own port
   always_comb begin
-    reject_here  = follow_reject;
-    reject_entry = follow_entry;
+    reject_here = follow_reject;
     for (int c = 0; c < 2; c++) begin
       if (reject_valid[c]) begin
-        reject_here[reject_port[c]]  = 1'b1;
-        reject_entry[reject_port[c]] = {reject_addr[c], reject_tag[c]};
+        reject_here[reject_port[c]] = 1'b1;
       end
     end
   end

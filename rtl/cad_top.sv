@@ -405,8 +405,6 @@ module cad_top
   logic [3:0]         miss_accept;
   logic [1:0]         reject_valid;
   logic [1:0][1:0]    reject_port;
-  logic [1:0][35:0]   reject_addr;
-  logic [1:0][4:0]    reject_tag;
   logic               alloc_valid;
   logic [7:0]         alloc_set;
   logic               alloc_way;
@@ -475,8 +473,6 @@ module cad_top
     .miss_accept      (miss_accept),
     .reject_valid     (reject_valid),
     .reject_port      (reject_port),
-    .reject_addr      (reject_addr),
-    .reject_tag       (reject_tag),
     .alloc_valid      (alloc_valid),
     .alloc_set        (alloc_set),
     .alloc_way        (alloc_way),
@@ -593,8 +589,6 @@ module cad_top
     .miss_accept       (miss_accept),
     .reject_valid      (reject_valid),
     .reject_port       (reject_port),
-    .reject_addr       (reject_addr),
-    .reject_tag        (reject_tag),
     .alloc_valid       (alloc_valid),
     .alloc_set         (alloc_set),
     .alloc_way         (alloc_way),

@@ -23,7 +23,7 @@ module cad_banks (
   output logic [7:0][1:0]       bank_port,
   output logic [7:0][4:0]       bank_tag,
   output logic [7:0]            bank_err,
-  output logic [7:0][127:0]     bank_data
+  output logic [7:0][127:0]     bank_read
 );
 
   // ==========================================================================
@@ -38,7 +38,6 @@ module cad_banks (
   logic [7:0]      macro_ce;
   logic [7:0]      macro_we;
   logic [7:0][7:0] macro_addr;
-  logic [7:0][127:0] macro_rd;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -72,7 +71,7 @@ module cad_banks (
       .we_in   (macro_we[b]),
       .addr_in (macro_addr[b]),
       .wd_in   (fill_data),
-      .rd_out  (macro_rd[b])
+      .rd_out  (bank_read[b])
     );
   end
 
@@ -84,6 +83,9 @@ module cad_banks (
   // ==========================================================================
   // Access register (edge 4) and output register (edge 5)
   // ==========================================================================
+  // The read data leaves unregistered. Its output register is in the return
+  // crossbar, where synthesis can fold the flops' inverted outputs into the
+  // multiplexer.
   logic [7:0]      access_valid;
   logic [7:0][1:0] access_port;
   logic [7:0][4:0] access_tag;
@@ -108,11 +110,6 @@ module cad_banks (
     bank_port <= access_port;
     bank_tag  <= access_tag;
     bank_err  <= access_err;
-  end
-
-  // Read data captured every cycle, qualified by bank_valid
-  always_ff @(posedge clk) begin
-    bank_data <= macro_rd;
   end
 
 endmodule

@@ -10,13 +10,23 @@ module cad_ret_xbar (
   input  logic [7:0][1:0]       bank_port,
   input  logic [7:0][4:0]       bank_tag,
   input  logic [7:0]            bank_err,
-  input  logic [7:0][127:0]     bank_data,
+  input  logic [7:0][127:0]     bank_read,
 
   output logic [3:0]            ret_valid,
   output logic [3:0][4:0]       ret_tag,
   output logic [3:0][127:0]     ret_data,
   output logic [3:0]            ret_err
 );
+
+  // ==========================================================================
+  // Bank output register (edge 5)
+  // ==========================================================================
+  // Read data captured every cycle, qualified by bank_valid
+  logic [7:0][127:0] bank_data;
+
+  always_ff @(posedge clk) begin
+    bank_data <= bank_read;
+  end
 
   // ==========================================================================
   // Bank select per port

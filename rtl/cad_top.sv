@@ -438,7 +438,7 @@ module cad_top
   logic [7:0][1:0]    bank_port;
   logic [7:0][4:0]    bank_tag;
   logic [7:0]         bank_err;
-  logic [7:0][127:0]  bank_data;
+  logic [7:0][127:0]  bank_read;
 
   // The event counter takes one hit per cycle
   assign hit_event = hit_port_event;
@@ -558,7 +558,7 @@ module cad_top
     .bank_port  (bank_port),
     .bank_tag   (bank_tag),
     .bank_err   (bank_err),
-    .bank_data  (bank_data)
+    .bank_read  (bank_read)
   );
 
   cad_ret_xbar u_ret_xbar (
@@ -568,7 +568,7 @@ module cad_top
     .bank_port  (bank_port),
     .bank_tag   (bank_tag),
     .bank_err   (bank_err),
-    .bank_data  (bank_data),
+    .bank_read  (bank_read),
     .ret_valid  (port_ret_valid),
     .ret_tag    (port_ret_tag),
     .ret_data   (port_ret_data),

@@ -14,6 +14,7 @@ all: ci
 
 include tb/tb.mk
 include flow/flow.mk
+include scripts/scripts.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off groups run in CI
@@ -42,6 +43,7 @@ signoff-top: top signoff-port
 	signoff run signoff/cad_top.toml
 
 signoff: signoff-top
+	$(MAKE) own-scripts
 
 # ---------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -52,7 +54,8 @@ model:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-ci: model-test ci-flow ci-floorplan-check floorplan-check-top signoff-early signoff-function
+ci: model-test ci-flow ci-floorplan-check floorplan-check-top signoff-early signoff-function \
+    coverage fourstate own-scripts-bad
 
 # ---------------------------------------------------------------------------
 # Layout picture for the README

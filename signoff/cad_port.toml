@@ -67,3 +67,37 @@ output_ns = [0.0, 3.5]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# ---- crossings ----
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_lane*.write_gray_q", "u_lane*.read_gray_q", "u_lane*.overflow_toggle_q",
+          "u_lane*.write_bin_q", "u_lane*.read_bin_q"]
+reason = "elastic buffer pointers in Gray code and the overflow toggle, each through two flops; synthesis merges the top Gray bit with the top binary bit, so the binary counts are named too"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "l*_rx_rst_n"]
+to     = ["u_lane*.u_rx_reset_sync.stage*_q"]
+reason = "lane and core resets assert the rx-side reset synchronizer asynchronously and release through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_lane*.u_rx_reset_sync.stage*_q"]
+reason = "the synchronized lane reset enters the core side through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_lane*.buffer_q"]
+to     = ["u_lane*.read_data_q"]
+reason = "buffer entries are read only after the synchronized write pointer shows them written, and are held until the read pointer passes"
+
+# ---- structure ----
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]",
+          "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+          "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+          "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+          "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the port registers take only the enable bit 0 and the status clear bits 13 to 8 of a write"

@@ -24,6 +24,7 @@ proc result {name passed detail} {
 # Anything that cannot be read ends the run as a failure.
 proc cannot {script what} {
     puts "FAIL $script: $what"
+    flush stdout
     exit 1
 }
 
@@ -41,6 +42,7 @@ proc finish {script} {
     if {$no_spef} {
         puts "DEVELOPMENT run without the sign-off parasitics: no figure above is a result"
     }
+    flush stdout
     exit [expr {$failed ? 1 : 0}]
 }
 
@@ -194,12 +196,14 @@ proc partition_crossings {} {
 proc report_slack {script side} {
     global mode corner
     set check [dict get {max setup min hold} $side]
+    # The slack is updated before any path is searched, which otherwise
+    # crashes OpenSTA on the linked hierarchy.
+    set worst [sta::worst_slack_cmd $side]
+    set total [sta::total_negative_slack_cmd $side]
     set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
         cannot $script "no $check paths found"
     }
-    set worst [sta::worst_slack_cmd $side]
-    set total [sta::total_negative_slack_cmd $side]
     set endpoint [get_full_name [get_property [lindex $ends 0] endpoint]]
     result "$check $mode $corner" [expr {$worst >= 0}] \
         "worst [ps $worst] ps at $endpoint, TNS [ps $total] ps, limit 0 ps"

@@ -172,6 +172,8 @@ pdngen
 # Pins
 # ----------------------------------------------------------------------------
 # Lane pins stand on the north edge directly above the partition's own pins.
+# Their nets pass straight through and are kept from port buffering, because
+# the 2 um above the partitions has no room for a thousand buffers.
 foreach name $ports {
     set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
@@ -179,6 +181,7 @@ foreach name $ports {
         if {![string match l*_rx_* $pin]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        $net setDoNotTouch 1
         foreach bterm [$net getBTerms] {
             set box [$iterm getBBox]
             set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -189,11 +192,15 @@ foreach name $ports {
     }
 }
 
-# Target outputs on the east edge, port 0 northmost.
+# Target outputs on the east edge below the partitions, port 0 northmost.
+# Beside port 3 only the 4 um edge strip is free, which cannot hold the
+# output stage's registers.
+set east_top [expr {$partition_y - 2}]
+set east_share [expr {($east_top - 4) / 4}]
 for {set port 0} {$port < 4} {incr port} {
     set names [ports_of "p${port}_tgt_data p${port}_tgt_be p${port}_tgt_valid p${port}_tgt_ready"]
-    set high [expr {$die_height - 4 - $port * ($die_height - 8) / 4}]
-    set low  [expr {$high - ($die_height - 8) / 4 + 2}]
+    set high [expr {$east_top - $port * $east_share}]
+    set low  [expr {$high - $east_share + 1}]
     place_pin_row $names east M4 $low $high
 }
 

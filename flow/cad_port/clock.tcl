@@ -16,6 +16,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Synthesis and the RTL wrapper give every gate the weakest ICG, whose
+# output slew at SS reaches 100 ps on a short net. Each is upsized to the
+# LVT x3 before the trees are built on its output.
+set db [ord::get_db]
+set gate_master [$db findMaster ICGx3_ASAP7_75t_L]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+flow_figure clock_gates_upsized $gates
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Register file clocks
 # ----------------------------------------------------------------------------
 # The tree builder puts macros on a tree of their own, which clocks them well

@@ -112,6 +112,34 @@ for {set lane 0} {$lane < 4} {incr lane} {
             }
         }
     }
+
+    # The buffer's read mux joins the strip too, so that one block of data
+    # leaves the strip rather than all eight entries.
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[string match "u_lane${lane}.read_data_q*" [$inst getName]]} {
+            set mux_net [[$inst findITerm D] getNet]
+            if {$mux_net ne "NULL"} {
+                lappend nets $mux_net
+            }
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} continue
+            $group addInst $inst
+            incr members
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    lappend nets [$input getNet]
+                }
+            }
+        }
+    }
     flow_figure lane${lane}_strip_cells $members
 }
 

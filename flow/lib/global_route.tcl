@@ -18,6 +18,19 @@ global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
 
 # ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+# Routed nets are longer than the placement estimate, so slew, capacitance
+# and setup are repaired again and the changed nets are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $utilization_max}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_eco.rpt
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing

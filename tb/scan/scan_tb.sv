@@ -19,9 +19,9 @@ module scan_tb;
 `endif
 
   localparam real SCAN_HALF   = 5.0;
-  localparam real CORE_HALF   = 0.5;
-  localparam real LANE_HALF   = 1.27985;
-  localparam real APB_HALF    = 5.0;
+  localparam real LANE_HALF   = 13.3;
+  localparam real CORE_HALF   = 17.1;
+  localparam real APB_HALF    = 23.7;
   localparam int  FLAT_TAIL   = 64;
   localparam int  SEGMENT_PAD = 32;
 
@@ -33,47 +33,43 @@ module scan_tb;
   logic              scan_clk  = 1'b0;
   logic              core_clk  = 1'b0;
   logic              apb_clk   = 1'b0;
-  logic [15:0]       lane_clk  = '0;
+  logic              lane_clk  = 1'b0;
   logic              reset_n   = 1'b1;
   logic              scan_mode = 1'b1;
   logic              scan_en   = 1'b1;
   logic [CHAINS-1:0] scan_in   = '0;
   logic [CHAINS-1:0] scan_out;
 
+  // The functional clocks keep running, so that a mux left on its functional
+  // clock shows as a chain that shifts at the wrong rate. They run slower
+  // than scan_clk and share one lane clock, because every clock edge costs
+  // the simulator about as much as a shift cycle.
   always #(SCAN_HALF) scan_clk = ~scan_clk;
+  always #(LANE_HALF) lane_clk = ~lane_clk;
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(APB_HALF)  apb_clk  = ~apb_clk;
-
-  // Functional clocks keep running, so that a mux left on its own clock shows
-  // up as a chain that shifts at the wrong rate.
-  for (genvar lane = 0; lane < 16; lane++) begin : g_lane_clock
-    initial begin
-      #(0.17 * lane);
-      forever #(LANE_HALF) lane_clk[lane] = ~lane_clk[lane];
-    end
-  end
 
   // ===========================================================================
   // Design
   // ===========================================================================
 `ifdef SCAN_TOP
   cad_top dut (
-    .p0_l0_rx_clk   (lane_clk[0]),
-    .p0_l1_rx_clk   (lane_clk[1]),
-    .p0_l2_rx_clk   (lane_clk[2]),
-    .p0_l3_rx_clk   (lane_clk[3]),
-    .p1_l0_rx_clk   (lane_clk[4]),
-    .p1_l1_rx_clk   (lane_clk[5]),
-    .p1_l2_rx_clk   (lane_clk[6]),
-    .p1_l3_rx_clk   (lane_clk[7]),
-    .p2_l0_rx_clk   (lane_clk[8]),
-    .p2_l1_rx_clk   (lane_clk[9]),
-    .p2_l2_rx_clk   (lane_clk[10]),
-    .p2_l3_rx_clk   (lane_clk[11]),
-    .p3_l0_rx_clk   (lane_clk[12]),
-    .p3_l1_rx_clk   (lane_clk[13]),
-    .p3_l2_rx_clk   (lane_clk[14]),
-    .p3_l3_rx_clk   (lane_clk[15]),
+    .p0_l0_rx_clk   (lane_clk),
+    .p0_l1_rx_clk   (lane_clk),
+    .p0_l2_rx_clk   (lane_clk),
+    .p0_l3_rx_clk   (lane_clk),
+    .p1_l0_rx_clk   (lane_clk),
+    .p1_l1_rx_clk   (lane_clk),
+    .p1_l2_rx_clk   (lane_clk),
+    .p1_l3_rx_clk   (lane_clk),
+    .p2_l0_rx_clk   (lane_clk),
+    .p2_l1_rx_clk   (lane_clk),
+    .p2_l2_rx_clk   (lane_clk),
+    .p2_l3_rx_clk   (lane_clk),
+    .p3_l0_rx_clk   (lane_clk),
+    .p3_l1_rx_clk   (lane_clk),
+    .p3_l2_rx_clk   (lane_clk),
+    .p3_l3_rx_clk   (lane_clk),
     .p0_l0_rx_rst_n (reset_n),
     .p0_l1_rx_rst_n (reset_n),
     .p0_l2_rx_rst_n (reset_n),
@@ -173,10 +169,10 @@ module scan_tb;
   // The top muxes core_clk to scan_clk at its root, so the partition's
   // core_clk pin carries the scan clock in shift.
   cad_port dut (
-    .l0_rx_clk   (lane_clk[0]),
-    .l1_rx_clk   (lane_clk[1]),
-    .l2_rx_clk   (lane_clk[2]),
-    .l3_rx_clk   (lane_clk[3]),
+    .l0_rx_clk   (lane_clk),
+    .l1_rx_clk   (lane_clk),
+    .l2_rx_clk   (lane_clk),
+    .l3_rx_clk   (lane_clk),
     .l0_rx_rst_n (reset_n),
     .l1_rx_rst_n (reset_n),
     .l2_rx_rst_n (reset_n),

@@ -35,6 +35,7 @@ EVENT_BARRIER = 8
 EVENT_CORE_RESET = 9
 EVENT_APB_RESET = 10
 EVENT_READY_LOW = 11
+EVENT_READY_PAUSE = 12
 
 MODE_BEATS = 0
 MODE_CRC = 1
@@ -281,6 +282,18 @@ def small_frame(rng, size):
     return random_frame(rng, size, long_records=False)
 
 
+def short_adds_frame(rng, size):
+    """Adds of one to three bytes, two records in every three to four bytes,
+    so the parser and not the output sets the rate."""
+    records = []
+    target = 0
+    while target < size:
+        count = rng.randint(1, 3)
+        records += literal(rng, count)
+        target += count
+    return records + [("end", target)]
+
+
 # ----------------------------------------------------------------------------
 # Directed cases
 # ----------------------------------------------------------------------------
@@ -372,11 +385,16 @@ def run_distances(port, stream, rng):
     add_case(stream, "forwarding.txt" if port % 2 else "distances.txt", rng)
     for _ in range(1):
         stream.frame(small_frame(rng, rng.randint(50, 400)))
+    for _ in range(6):
+        stream.frame(short_adds_frame(rng, rng.randint(20, 200)))
+    for lane in range(4):
+        stream.frame(literal(rng, 1600) + [("end", 1600)], events=[(60, EVENT_READY_PAUSE, lane)])
 
 
 def run_errors(port, stream, rng):
     add_case(stream, "format_errors.txt", rng)
     add_case(stream, "axi_errors.txt", rng)
+    add_case(stream, "axi_error_lines.txt", rng)
     stream.frame(small_frame(rng, 300))
 
 

@@ -576,17 +576,24 @@ module cad_tb;
   // ===========================================================================
   for (genvar gp = 0; gp < 4; gp++) begin : g_port
     for (genvar gl = 0; gl < 4; gl++) begin : g_lane
+      // Edges are placed from one running time, so that rounding each delay
+      // to the 1 ps precision never lets the lanes of a port drift apart.
       initial begin
         logic [65:0] block;
+        real         edge_time;
         rx_valid[gp][gl] = 0;
         rx_block[gp][gl] = BLOCK_IDLE;
         wait (clocks_started);
-        rx_clk[gp][gl]   = 0;
-        #(rx_phase[gp][gl]);
+        rx_clk[gp][gl] = 0;
+        edge_time = $realtime + rx_phase[gp][gl];
         forever begin
+          if (edge_time > $realtime) begin
+            #(edge_time - $realtime);
+          end
           if (rx_stopped[gp][gl]) begin
             wait (!rx_stopped[gp][gl]);
             lane_count[gp][gl] = lane_count[gp][(gl + 1) % 4];
+            edge_time = $realtime;
           end
           rx_clk[gp][gl] = 1;
           block = lane_block(gp, gl);
@@ -594,9 +601,9 @@ module cad_tb;
           #(rx_delay[gp][gl]);
           rx_block[gp][gl] = block;
           rx_valid[gp][gl] = 1;
-          #(rx_period[gp] / 2.0 - rx_delay[gp][gl]);
+          #(edge_time + rx_period[gp] / 2.0 - $realtime);
           rx_clk[gp][gl] = 0;
-          #(rx_period[gp] / 2.0);
+          edge_time = edge_time + rx_period[gp];
         end
       end
     end
@@ -1000,6 +1007,16 @@ module cad_tb;
     resume_row[port]  = resume_after(rows_made[port] + 4, 2);
   endtask
 
+  // A stall of the receiver while 16-byte adds arrive at the full lane rate.
+  // The ROB fills first, then the parser, then the deskew word queue, and the
+  // lanes must still have room, so the frame keeps its exact output. Below a
+  // depth of 12 the queue starts to fill sooner, so the stall is shorter.
+  task automatic ready_pause(input int port, input int cycles);
+    ready_low[port] = 1;
+    repeat (cycles) @(posedge core_clk);
+    ready_low[port] = 0;
+  endtask
+
   // ===========================================================================
   // Stream triggers
   // ===========================================================================
@@ -1010,6 +1027,7 @@ module cad_tb;
       EVENT_CORE_RESET: core_reset(random_real(16.0, 60.0));
       EVENT_APB_RESET:  apb_reset_in_access(random_real(0.0, 40.0), random_real(40.0, 60.0));
       EVENT_READY_LOW:  ready_low_window(port, 400);
+      EVENT_READY_PAUSE: ready_pause(port, (ROB_DEPTH < 12 ? ROB_DEPTH : 12) * 4 / 3 + 24 + 6 * lane);
       default:          fail($sformatf("port %0d: stream event %0d has no action", port, code));
     endcase
   endtask
@@ -1409,6 +1427,25 @@ module cad_tb;
       wait (!apb_lock);
       apb_expect(REG_ID, 32'h0CAD_0001);
     end
+
+    // The same over a port register, which also crosses into the partition.
+    // ENABLE reads 1 before and after the reset, so either answer is exact.
+    for (real delay = 0.0; delay < span; delay += 3.0) begin
+      fork
+        apb_access(0, port_register(int'(delay) % 4, REG_PORT_CONTROL), '0, value, slverr, aborted);
+      join_none
+      @(posedge apb_clk);
+      #2.0;
+      #(delay);
+      core_reset(16.0);
+      wait (!apb_lock);
+      #1.0;
+      if (aborted || slverr || value != 32'h1) begin
+        fail($sformatf("apb: PORT_CONTROL read across a core reset gave %08h (aborted %0d pslverr %0d)",
+                       value, aborted, slverr));
+      end
+    end
+
     for (int step = 0; step < 12; step++) begin
       @(posedge rx_clk[0][0]);
       #(0.5 * step);

@@ -44,6 +44,7 @@ package cad_tb_pkg;
   localparam int EVENT_CORE_RESET   = 9;
   localparam int EVENT_APB_RESET    = 10;
   localparam int EVENT_READY_LOW    = 11;
+  localparam int EVENT_READY_PAUSE  = 12;
 
   localparam int MODE_BEATS    = 0;
   localparam int MODE_CRC      = 1;

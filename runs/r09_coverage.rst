@@ -1,0 +1,149 @@
+=================================================
+r09 Coverage, mutant survivors and four-state run
+=================================================
+
+1. Coverage
+===========
+
+``signoff run signoff/cad_port.toml --only coverage`` and the same for
+``cad_top`` ran the twelve bench runs with Verilator line and branch
+coverage. The first attempt failed, because the ``rst_min`` run, which starts
+from random register values, stopped in the coverage build::
+
+    error run: run test=rst_min,verilator+rand+reset+2,verilator+seed+7 of
+    cad_tb does not pass: %Error: cad_rob.sv:316: Assertion failed in
+    cad_tb.dut.u_port2.u_rob
+
+The same run failed in the plain build at Verilator seed 8 with ``BENCH FAIL
+axi: axi_arvalid 1 axi_rready 1 while core_rst_n is asserted``. Both are faults
+of the bench. A reset whose random start value was already 0 gave the
+asynchronous clears no falling edge, and a core clock that fell at time 0
+sampled the ROB assertions before any reset had reached them. The bench now
+holds every reset high at time 0, drops them together at 0.1 ns and starts
+the clocks 0.1 ns later. Seeds 1 to 16 then pass.
+
+The coverage at commit ``898d6d6`` is listed in the following table. The
+only branch not taken at either level is the scan side of the clock mux,
+which no functional run selects. A sweep of core resets over port register
+reads was added to ``rst_min``, and it takes the core reset branch of the
+register handshake in the port state (``cad_regs.sv`` line 212), which the
+first measurement left out.
+
+=========  ======================  ======================  ======
+Level      Lines                   Branches                Time
+=========  ======================  ======================  ======
+cad_port   100 % (701 of 701)      99.68 % (312 of 313)    57 s
+cad_top    100 % (1463 of 1463)    99.82 % (551 of 552)    74 s
+=========  ======================  ======================  ======
+
+``make coverage`` runs both levels in about 2.2 minutes at 3 threads.
+
+2. Mutant survivors
+===================
+
+The first ``--only mutants`` run at ``cad_port`` passed its bars with five
+survivors (333 s). Two of them were answered with better tests, and the
+second run (427 s) left three. The survivors before and after are listed in
+the following table.
+
+======  ===========================================================  =========================
+Number  Change                                                       After
+======  ===========================================================  =========================
+10      ``scan_mode`` stuck at 0 in the lane 3 clock mux               survives
+28      ``s0_kind == ENTRY_REF`` stuck at 1 in the window offset       survives
+29      ``sync == SYNC_DATA`` stuck at 0 in the deskew row room        caught by ``distances``
+30      ROB ``return_error`` stuck at 0 (no zeroing of error data)     caught by ``errors``
+100     ``count_q == '0`` inverted in the deskew abort room            survives
+======  ===========================================================  =========================
+
+Mutant 30 did not survive for lack of error data, because the AXI slave of
+the bench already returns the store contents on an error beat. The same
+change made by hand to every ROB entry was caught by the old ``errors`` run,
+so the drawn mutant reaches fewer entries than the error returns did, which
+were only a few. The new case ``tests/cases/axi_error_lines.txt`` walks
+all four error lines with copies of 16 and 17 entries, so every entry takes
+an error return and must hold zeros.
+
+Mutant 29 lets a row pop with room for only three words, which overruns the
+deskew word queue when it is nearly full. The ``distances`` run now ends with
+four frames of 16-byte adds at the full lane rate, during each of which
+``tgt_ready`` is held low for 40 to 58 cycles (fewer below a ROB depth of
+12). The ROB, the parser and the word queue fill, the lanes still have room,
+and the frames must come out exact.
+
+Mutant 10 shows only in scan mode, which the functional bench never enters.
+Mutant 28 cannot be reached from the partition pins, because the parser
+gives every entry other than a reference or target entry an offset of 0.
+Mutant 100 needs a lane fault to meet a full word queue with a row in
+flight. In that case the correct design holds the abort until the queue is
+empty, the lanes overflow, and the port loses alignment, which the bench
+cannot yet follow. A trial of this stimulus failed on the correct RTL with
+``PORT_STATUS 00000501`` on ports 1 and 3, so it was not kept.
+
+3. Four-state reset simulation
+==============================
+
+Icarus Verilog 13 with ``-g2012`` cannot read the RTL as written. It stops on
+two constructs::
+
+    rtl/cad_parser.sv:119: syntax error
+    rtl/cad_req_xbar.sv:139: error: A reference to a net or variable (`p') is
+    not allowed in a constant expression.
+
+The first is a struct pattern with member names (``'{start: beat_start,
+...}``). The second is a select inside a packed array of vectors under a
+loop index (``queue_read[p][i]``), which also occurs in ``cad_tags``,
+``cad_banks``, ``cad_ret_xbar`` and ``cad_miss``. The RTL is therefore read
+by the Yosys SystemVerilog front end, lowered by ``proc``, written as
+Verilog and simulated in Icarus with the memory models of ``tb/macros`` and
+the kit's clock gate. Every register starts at X.
+
+``make fourstate`` drives every input of ``cad_top`` to a legal idle value,
+runs all clocks, holds each reset for its minimum length and then checks 36
+control signals on every falling core edge for 600 cycles: the four
+``tgt_valid``, ``axi_arvalid``, ``axi_rready``, ``apb_pready``,
+``apb_pslverr``, and at each partition ``req_valid``, ``req_credit``,
+``ret_valid``, ``tgt_valid``, ``tgt_credit``, ``reg_valid`` and
+``reg_ready``. The clean RTL passes::
+
+    FOURSTATE PASS 36 control signals known for 600 core cycles
+
+A second run applies ``tests/cases/fourstate_no_pready_reset.patch``, which
+removes the reset of ``apb_pready``, to a copy of the RTL. It must fail, and
+it does::
+
+    FOURSTATE FAIL apb_pready is x at 69.0 ns, core edge 53 after release
+    FOURSTATE FAIL 599 unknown samples
+
+Resets shorter than the minimum do not show: at a core reset of 0 ns every
+control signal is still known, because the reset pipeline clears
+asynchronously from the pin.
+
+4. ROB depth 8
+==============
+
+The random run at ``ROB_DEPTH`` 8 failed with ``PORT_STATUS 00000400`` on
+port 3 after every frame had been checked. A probe on the lane buffers of
+port 3 showed lane 1 filling by one entry every few thousand cycles, and the
+block counts of the four lane drivers drifting apart (8207, 8206, 8204 and
+8203 at cycle 21,000). The bench advanced each lane clock by two relative
+delays, each rounded to the 1 ps precision, so the four lanes of a port ran
+at slightly different rates. At depth 8 the run lasts long enough for the
+drift to use the margin that a skew of 4 blocks leaves. The RTL is not at
+fault. The lane drivers now place every edge from one running time. The
+bench at each depth is listed in the following table.
+
+=========  ========================  =======================  =============
+Depth      Runs passing, before      Runs passing, after      Time, after
+=========  ========================  =======================  =============
+8          11 of 12                  12 of 12 (workload 777)  24.0 s
+12         12 of 12                  12 of 12 (workload 967)  24.0 s
+24         12 of 12                  12 of 12                 33.2 s
+=========  ========================  =======================  =============
+
+5. Not checked
+==============
+
+The mutants of ``cad_top`` were not measured in this record. The coverage of
+``cad_top`` ran from a clean export of the commit, because the working copy
+of its configuration named a file that did not yet exist.

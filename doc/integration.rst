@@ -150,5 +150,6 @@ The known limits of the block are the following:
   estimate, because the models have a typical view only.
 * The outline in section 3 rests on an early synthesis of the partition and
   is fixed only at RTL freeze.
-* The top's synthesis is above its locked cell ceiling (section 10 of the
+* The top's synthesis is above the locked figure of 28,000 cells and within
+  the sign-off bar of 1.5 times that figure (section 10 of the
   specification).

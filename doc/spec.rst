@@ -356,10 +356,12 @@ arrives at the pin is registered, used in the next cycle, and its beat is on
 -----------------------
 
 The top passes each beat from the partition pin to the east pins in two
-edges, through a register stage and then an output register. The output
-register is one of the six buffer entries of the port, with five queued
-behind it. A credit is returned to the partition, registered, for every beat
-that transfers at the east edge.
+edges, through a register stage and then an output register. The six
+credited beats of a port are held in the output register, a queue of four
+places and the register stage, which keeps its beat while the queue is full.
+A full queue means that all six credits are in use, and no further beat can
+arrive until one transfers. A credit is returned to the partition,
+registered, for every beat that transfers at the east edge.
 
 3.7 Cache, miss table and crossbars
 -----------------------------------
@@ -680,24 +682,26 @@ cad_port   ``cad_window``      1          7,398   2
 cad_port   ``cad_port_regs``   1          762     none
 cad_port   ``cad_clk_mux``     4          12      none
 cad_port   Total                          36,515  2
-cad_top    ``cad_req_xbar``    1          10,452  none
-cad_top    ``cad_tags``        1          4,936   4
-cad_top    ``cad_banks``       1          3,061   8
-cad_top    ``cad_ret_xbar``    1          3,953   none
-cad_top    ``cad_miss``        1          12,431  none
-cad_top    ``cad_regs``        1          1,749   none
-cad_top    ``cad_tgt_out``     1          10,178  none
-cad_top    ``cad_clk_rst``     1          49      none
-cad_top    Total                          46,810  12
+cad_top    ``cad_req_xbar``    1          9,404   none
+cad_top    ``cad_tags``        1          4,740   4
+cad_top    ``cad_banks``       1          1,004   8
+cad_top    ``cad_ret_xbar``    1          5,169   none
+cad_top    ``cad_miss``        1          9,562   none
+cad_top    ``cad_regs``        1          1,850   none
+cad_top    ``cad_tgt_out``     1          7,017   none
+cad_top    ``cad_clk_rst``     1          45      none
+cad_top    Total                          38,791  12
 =========  ==================  =========  ======  ==========
 
 The partition total, at ``ROB_DEPTH`` 12, is 1.40 times its estimate and
 within its ceiling, with an SLVT share of 6.9% at synthesis. The ROB moves its
 size most. In its own generic synthesis it takes 8,064 cells at depth 12,
-10,646 at 16 and 15,841 at 24. The top total is 3.3 times its estimate and
-above its locked ceiling of 28,000, with an SLVT share of 7.9%. The miss
-table, the request stage and the target output stage hold about 70% of it.
-The target output stage has 4,092 flops in its own unit synthesis (a 144-bit
-register stage and six 144-bit buffer entries per port), near the 3,500 flops
-that the plan allowed for the east buffers, but its multiplexers bring it to
-10,178 cells.
+10,646 at 16 and 15,841 at 24. The top total (run r10) is 2.8 times its
+estimate and above the locked figure of 28,000. Sign-off holds the top to 1.5
+times that figure in logic cells, buffers and ties aside, which is 42,000,
+and the top has 35,821, with an SLVT share of 9.1%. The miss table, the
+request stage and the target output stage hold about two thirds of it. The
+target output stage has 3,512 flops (six 144-bit beats per port and their
+control), close to the 3,500 flops that the plan allowed for the east
+buffers. The bank output register is counted in ``cad_ret_xbar``,
+which holds it.

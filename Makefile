@@ -7,7 +7,7 @@ NUM_CORES  ?= 4
 BUILD      := build
 export NUM_CORES
 
-.PHONY: all ci model signoff-function signoff-early picture port top signoff \
+.PHONY: ci-scan all ci model signoff-function signoff-early picture port top signoff \
         signoff-port signoff-top
 
 all: ci
@@ -15,6 +15,7 @@ all: ci
 include tb/tb.mk
 include flow/flow.mk
 include scripts/scripts.mk
+include tb/scan/scan.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off groups run in CI
@@ -55,7 +56,13 @@ model:
 # Continuous integration
 # ---------------------------------------------------------------------------
 ci: model-test ci-flow ci-floorplan-check floorplan-check-top signoff-early signoff-function \
-    coverage fourstate own-scripts-bad
+    coverage fourstate own-scripts-bad ci-scan
+
+# The placed partition already carries its stitched chains, so CI shifts
+# through them and through a copy with one link broken.
+ci-scan: $(BUILD)/cad_port/3_place.odb
+	env BLOCK=cad_port STAGE=3_place $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/lib/netlist.tcl
+	$(MAKE) scan-port scan-bad SCAN_PORT_NETLIST=$(BUILD)/cad_port/3_place.v
 
 # ---------------------------------------------------------------------------
 # Layout picture for the README

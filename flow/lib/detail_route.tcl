@@ -9,8 +9,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_route \
     -output_drc $reports/5_2_route_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $max_layer \
     -droute_end_iter 64 \
     -verbose 1
 

@@ -83,8 +83,10 @@ if {![file exists $view_file]} {
 set handle [open $view_file]
 set view [read $handle]
 close $handle
+set start [string first {pin("core_clk")} $view]
+set clock_pin [string range $view $start [string first {pin(} $view [expr {$start + 1}]]]
 set tree_path {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-if {![regexp {pin\("core_clk"\)\s*\{(.*?)\n    \}} $view -> clock_pin] ||
+if {$start < 0 ||
     ![regexp [format $tree_path min] $clock_pin -> view_min] ||
     ![regexp [format $tree_path max] $clock_pin -> view_max]} {
     error "$view_file gives no clock tree path at core_clk"
@@ -272,11 +274,10 @@ foreach net [concat $own_nets $apb_nets] {
     lappend tree_nets [$net getName]
 }
 clock_tree_synthesis \
-    -clk_nets $tree_nets \
+    -clk_nets [join $tree_nets " "] \
     -root_buf [lindex $tree_buffers end] \
     -buf_list $tree_buffers \
-    -sink_clustering_enable \
-    -balance_levels
+    -sink_clustering_enable
 
 foreach {iterm partner} $partners {
     $iterm connect [$partner getNet]
@@ -317,6 +318,7 @@ while {$gap > $step / 2 && $delays < $delay_buffers_max} {
     set step [expr {$last - $gap}]
 }
 flow_figure own_delay_buffers $delays
+flow_figure own_balance_gap_ps [format "%.1f (last buffer %.1f)" $gap $step]
 detailed_placement
 estimate_parasitics -placement
 

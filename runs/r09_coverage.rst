@@ -141,9 +141,36 @@ Depth      Runs passing, before      Runs passing, after      Time, after
 24         12 of 12                  12 of 12                 33.2 s
 =========  ========================  =======================  =============
 
-5. Not checked
+5. Mutants of cad_top
+=====================
+
+``signoff run signoff/cad_top.toml --only mutants`` at commit ``09c2966``
+(1,066 s, from a clean export of the commit) fails its control bar::
+
+    fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+The draw over all modules passes with 27 caught, 3 survivors and 3 proved
+equivalent. The survivors are listed in the following table. Whether any of
+them was caught before this record's bench changes was not measured.
+
+======  =======  ===============================================================
+Number  Draw     Change
+======  =======  ===============================================================
+3       all      ``count_q[3]`` stuck at 0 in the deskew abort room (port 1)
+10      all      top reset pipeline chain ``g_pipe[4]`` never reset
+13      all      ``miss_count_q[31]`` inverted
+90      control  ``valid_q`` stuck at 1 in the port register read data (port 0)
+93      control  ``count_q == '0`` stuck at 0 in the deskew abort room (port 1)
+95      control  ``free_select[14]`` stuck at 1 in the miss table allocation
+97      control  ``~beat_valid_q`` stuck at 0 in the deskew beat load (port 0)
+100     control  ``credit_return`` stuck at 0 in the ROB credit check (port 1)
+102     control  ``s2_free`` stuck at 1 in the parser format error (port 2)
+108     control  ``~&head_marker`` stuck at 0 in the deskew marker check (port 1)
+======  =======  ===============================================================
+
+6. Not checked
 ==============
 
-The mutants of ``cad_top`` were not measured in this record. The coverage of
-``cad_top`` ran from a clean export of the commit, because the working copy
-of its configuration named a file that did not yet exist.
+The coverage and mutants of ``cad_top`` ran from a clean export of the
+commit, because the working copy of its configuration named a file that did
+not yet exist.

@@ -22,7 +22,8 @@ sampled the ROB assertions before any reset had reached them. The bench now
 holds every reset high at time 0, drops them together at 0.1 ns and starts
 the clocks 0.1 ns later. Seeds 1 to 16 then pass.
 
-The coverage at commit ``898d6d6`` is listed in the following table. The
+The coverage with the bench of commit ``898d6d6`` is listed in the following
+table (``cad_port`` on that commit, ``cad_top`` on ``cfc3420``). The
 only branch not taken at either level is the scan side of the clock mux,
 which no functional run selects. A sweep of core resets over port register
 reads was added to ``rst_min``, and it takes the core reset branch of the
@@ -144,7 +145,7 @@ Depth      Runs passing, before      Runs passing, after      Time, after
 5. Mutants of cad_top
 =====================
 
-``signoff run signoff/cad_top.toml --only mutants`` at commit ``09c2966``
+``signoff run signoff/cad_top.toml --only mutants`` at commit ``cfc3420``
 (1,066 s, from a clean export of the commit) fails its control bar::
 
     fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)

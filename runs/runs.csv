@@ -7,3 +7,4 @@ r05,89f7135,cad_top,bench,,,,,,,12 of 12 runs pass in 20.5 s; hit_beats_per_kcyc
 r06,89f7135,cad_port,signoff function,,,,,,,lock design bench mutants PASS; 5 survivors noted; 3.5 min
 r07,89f7135,cad_top,bench depths,,,,,,,ROB_DEPTH 8: random fails (OVERFLOW) and 774 beats per kcycle; ROB_DEPTH 24: 12 of 12 pass and 966
 r08,3335313,cad_port,placement,0.0580,0.0,-0.0162,,,,CI run at 8 threads after the deskew change: 36582 cells synthesized; 34802 placed; 51.7% utilization; SLVT 2.2%
+r09,898d6d6,both,coverage and mutants,,,,,,,coverage lines 100% at both levels and branches 99.68% and 99.82%; cad_port mutants pass with survivors 10 28 100; cad_top mutants control draw 13 of 20 (fail); four-state run passes

@@ -309,8 +309,9 @@ lassign [$own_inst getLocation] own_x own_y
 while {$gap > $step / 2 && $delays < $delay_buffers_max} {
     incr delays
     set own_input [$own_inst findITerm A]
+    set previous [$own_input getNet]
     $own_input disconnect
-    set delayed [add_clock_buffer core_clk_delay_$delays $delay_buffer $own_x $own_y $trunk_end]
+    set delayed [add_clock_buffer core_clk_delay_$delays $delay_buffer $own_x $own_y $previous]
     $own_input connect $delayed
     estimate_parasitics -placement
     set last $gap
@@ -334,6 +335,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
+sta::worst_slack_cmd max
 set port_times {}
 foreach pin $port_pins {
     set time [clock_arrival $pin]

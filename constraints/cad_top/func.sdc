@@ -182,7 +182,18 @@ set_max_delay 1600 -ignore_clock_latency -from $apb_reset
 set_false_path -hold -from $apb_reset
 
 # Each lane reset passes straight to its partition, which synchronizes it.
+# The partition keeps all but 200 ps of the bound for itself, and its view
+# has no check on the pin, so the bound ends there.
 set lane_resets [get_ports p*_l*_rx_rst_n]
-set_max_delay 1600 -ignore_clock_latency -from $lane_resets
+set_max_delay 200 -ignore_clock_latency -from $lane_resets -to [get_pins u_port*/l*_rx_rst_n]
 # No hold check on an asynchronous input
 set_false_path -hold -from $lane_resets
+
+# Inside each partition the core reset also enters the lanes' rx-side reset
+# synchronizers, where it is asynchronous to the lane clock. The view times
+# that part against the lane clocks, so the top bounds it like the
+# partition does.
+set partition_resets [get_pins u_port*/core_rst_n]
+set_max_delay 1600 -ignore_clock_latency -through $partition_resets -to [get_clocks p*_l*_rx_clk]
+# No hold check across unrelated clocks
+set_false_path -hold -through $partition_resets -to [get_clocks p*_l*_rx_clk]

@@ -50,6 +50,7 @@ set scan_inverter_cell INVx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 set signal_layers      M2-M5
 set clock_layers       M4-M5
+set clock_wire_layer   M5
 set max_layer          M5
 set route_adjustment   0.25
 set place_density      0.62

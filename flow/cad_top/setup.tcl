@@ -61,6 +61,7 @@ set scan_inverter_cell INVx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 set signal_layers      M2-M7
 set clock_layers       M6-M7
+set clock_wire_layer   M7
 set max_layer          M7
 set route_adjustment   0.25
 set place_density      0.60

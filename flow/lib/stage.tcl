@@ -54,6 +54,10 @@ proc load_stage {name} {
     read_db $out/$name.odb
     barred_cells
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    global clock_wire_layer
+    if {[info exists clock_wire_layer]} {
+        set_wire_rc -clock -layer $clock_wire_layer
+    }
 }
 
 # ----------------------------------------------------------------------------

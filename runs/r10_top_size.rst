@@ -109,7 +109,8 @@ entry 14 at every allocation. No bench run can see it, because none has more
 than 14 miss entries in use at once. A temporary print in ``cad_miss`` gave at
 most 14 (in the regs and rst_min runs), and entries 14 and 15 were never
 allocated. A run that keeps all 16 entries in flight is needed. It stands as a
-failure until then.
+failure until then. A second run at ``c3d9eda``, with the testbench as it
+stood there, gave the same verdict and the same survivors.
 
 Not run: placement and timing of the top with these units, equivalence, and
 the sign-off of ``cad_port``, whose bench also builds these units.

@@ -56,7 +56,7 @@ model:
 # Continuous integration
 # ---------------------------------------------------------------------------
 ci: model-test ci-flow ci-floorplan-check floorplan-check-top signoff-early signoff-function \
-    coverage fourstate own-scripts-bad ci-scan
+    coverage fourstate own-scripts-bad ci-scan sources-top
 
 # The placed partition already carries its stitched chains, so CI shifts
 # through them and through a copy with one link broken.

@@ -26,7 +26,7 @@ TOP_DIR  = build/cad_top
 
 .PHONY: FORCE flow-libs synth-port floorplan-port shift-sdc-port gpl-port \
         place-port cts-port grt-port route-port final-port abstract-port views-port synth-top \
-        floorplan-top sdc-top place-top cts-top grt-top route-top final-top ci-flow \
+        floorplan-top sdc-top sources-top place-top cts-top grt-top route-top final-top ci-flow \
         ci-floorplan-check floorplan-check floorplan-check-bad floorplan-check-top
 
 # ----------------------------------------------------------------------------
@@ -122,6 +122,12 @@ sdc-top: $(TOP_DIR)/2_floorplan.odb
 	    --inputs $< $(FLOW_LIB) flow/lib/check_sdc.tcl $(TOP_SETUP) $(TOP_SDC) $(STAGE_ENV) -- \
 	    env BLOCK=cad_top MODE=$$mode $(RUN_OR) flow/lib/check_sdc.tcl || exit 1; \
 	done
+
+# The bump feed points for sign-off's IR check follow the top's M9 rails.
+# The committed copy must equal the one made from the current floorplan.
+sources-top: $(TOP_DIR)/2_floorplan.odb
+	$(OPENROAD) -python -no_init -exit scripts/bump_sources.py $< $(TOP_DIR)/sources.toml
+	diff -q $(TOP_DIR)/sources.toml signoff/cad_top.sources.toml
 
 # ----------------------------------------------------------------------------
 # Placement to GDS, the same stages at both levels

@@ -1,7 +1,7 @@
 # ============================================================================
 # cad_top.toml  Sign-off configuration of the top level
 # ============================================================================
-include = "signoff/cad_top.limits.toml"
+include = ["signoff/cad_top.limits.toml", "signoff/cad_top.sources.toml"]
 design  = "designs/cad_top.json"
 
 [files]
@@ -13,6 +13,9 @@ gds   = "build/cad_top/6_final.gds"
 # The partition, hardened once and placed four times; views come from its own run
 [[macro]]
 name = "cad_port"
+lef  = "build/cad_port/cad_port.lef"
+gds  = "build/cad_port/6_final.gds"
+lib  = { SS = "build/cad_port/cad_port_SS.lib", TT = "build/cad_port/cad_port_TT.lib", FF = "build/cad_port/cad_port_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

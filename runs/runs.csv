@@ -8,3 +8,6 @@ r06,89f7135,cad_port,signoff function,,,,,,,lock design bench mutants PASS; 5 su
 r07,89f7135,cad_top,bench depths,,,,,,,ROB_DEPTH 8: random fails (OVERFLOW) and 774 beats per kcycle; ROB_DEPTH 24: 12 of 12 pass and 966
 r08,3335313,cad_port,placement,0.0580,0.0,-0.0162,,,,CI run at 8 threads after the deskew change: 36582 cells synthesized; 34802 placed; 51.7% utilization; SLVT 2.2%
 r09,898d6d6,both,coverage and mutants,,,,,,,coverage lines 100% at both levels and branches 99.68% and 99.82%; cad_port mutants pass with survivors 10 28 100; cad_top mutants control draw 13 of 20 (fail); four-state run passes
+r10,5c74fdb,cad_top,synthesis,,,,,,6176.2,38791 cells (35821 logic) after the size changes; bench 12 of 12 and hit_beats_per_kcycle 967
+r11,cd5ef14,both,scan shift,,,,,,,8 of 8 partition chains and 36 of 36 top chains pass on development netlists; a broken link fails chain 5 alone
+r12,0967936,cad_top,clock first form,,,,,,,trunk 308 ps at each partition pin at SS; own flops 566-705 ps before repair; gated branches not balanced

@@ -86,9 +86,9 @@ $(PORT_DIR)/cad_port.lef: $(PORT_DIR)/2_floorplan.odb FORCE
 
 PORT_LIBS = $(foreach corner,SS TT FF,$(PORT_DIR)/cad_port_$(corner).lib)
 views-port: $(PORT_LIBS)
-$(PORT_DIR)/cad_port_%.lib: $(PORT_DIR)/6_final.odb FORCE
+$(PORT_DIR)/cad_port_%.lib: $(PORT_DIR)/7_final.odb FORCE
 	@$(STAGE) --stamp $(PORT_DIR)/stamps/views_$* --log $(PORT_DIR)/logs/views_$*.log \
-	  --inputs $< $(PORT_DIR)/6_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
+	  --inputs $< $(PORT_DIR)/7_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_port CORNER=$* TIMING_VIEW=1 $(RUN_OR) flow/lib/views.tcl
 
@@ -172,31 +172,37 @@ $(2)/5_2_route.odb: $(2)/5_1_grt.odb FORCE
 
 $(2)/6_final.odb: $(2)/5_2_route.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/6_final --log $(2)/logs/6_final.log \
-	  --inputs $$< $$(FLOW_LIB) flow/lib/final.tcl $(3) \
-	  --outputs $$@ $(2)/6_final.def $(2)/6_final.v $$(STAGE_ENV) -- \
+	  --inputs $$< $$(FLOW_LIB) flow/lib/final.tcl flow/lib/outputs.tcl $(3) \
+	  --outputs $$@ $(2)/6_final.def $(2)/6_final.v $(2)/6_final.spef $$(STAGE_ENV) -- \
 	  env BLOCK=$(1) $$(RUN_OR) flow/lib/final.tcl
 
-$(2)/6_final.gds: $(2)/6_final.odb $(6) FORCE
-	@$$(STAGE) --stamp $(2)/stamps/6_gds --log $(2)/logs/6_gds.log \
-	  --inputs $(2)/6_final.def flow/lib/gds.sh $(6) \
+$(2)/7_final.odb: $(2)/6_final.odb FORCE
+	@$$(STAGE) --stamp $(2)/stamps/7_final --log $(2)/logs/7_final.log \
+	  --inputs $$< $(2)/6_final.spef $$(FLOW_LIB) flow/lib/eco.tcl flow/lib/corners.tcl flow/lib/outputs.tcl $(3) $(4) \
+	  --outputs $$@ $(2)/7_final.def $(2)/7_final.v $(2)/7_final.spef $$(STAGE_ENV) -- \
+	  env BLOCK=$(1) $$(RUN_OR) flow/lib/eco.tcl
+
+$(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
+	@$$(STAGE) --stamp $(2)/stamps/7_gds --log $(2)/logs/7_gds.log \
+	  --inputs $(2)/7_final.def flow/lib/gds.sh $(6) \
 	  --outputs $$@ $$(STAGE_ENV) -- \
-	  flow/lib/gds.sh $(1) $(2) $(6)
+	  flow/lib/gds.sh $(1) $(2) 7_final $(6)
 endef
 
 $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,))
-$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(PORT_LIBS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/6_final.gds))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(PORT_LIBS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds))
 
 gpl-port: $(PORT_DIR)/3_1_gpl.odb
 place-port: $(PORT_DIR)/3_place.odb
 cts-port: $(PORT_DIR)/4_cts.odb
 grt-port: $(PORT_DIR)/5_1_grt.odb
 route-port: $(PORT_DIR)/5_2_route.odb
-final-port: $(PORT_DIR)/6_final.gds
+final-port: $(PORT_DIR)/7_final.gds
 place-top: $(TOP_DIR)/3_place.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_2_route.odb
-final-top: $(TOP_DIR)/6_final.gds
+final-top: $(TOP_DIR)/7_final.gds
 
 # ----------------------------------------------------------------------------
 # Continuous integration

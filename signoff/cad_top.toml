@@ -6,15 +6,15 @@ design  = "designs/cad_top.json"
 
 [files]
 synth = "build/cad_top/1_synth.v"
-odb   = "build/cad_top/6_final.odb"
-gds   = "build/cad_top/6_final.gds"
+odb   = "build/cad_top/7_final.odb"
+gds   = "build/cad_top/7_final.gds"
 
 # ---- macros ----
 # The partition, hardened once and placed four times; views come from its own run
 [[macro]]
 name = "cad_port"
 lef  = "build/cad_port/cad_port.lef"
-gds  = "build/cad_port/6_final.gds"
+gds  = "build/cad_port/7_final.gds"
 lib  = { SS = "build/cad_port/cad_port_SS.lib", TT = "build/cad_port/cad_port_TT.lib", FF = "build/cad_port/cad_port_FF.lib" }
 
 [[macro]]

@@ -1,44 +1,65 @@
 # ============================================================================
-# eco.tcl  Repair round on a routed database
+# eco.tcl  Repair round on the routed database at both corners
 # ============================================================================
 
-# Reads the routed stage with sign-off's extraction, repairs setup and then
-# hold, and routes the changed nets again. Only new and resized cells move,
-# because every other instance is locked around legalization.
-proc eco_round {stage} {
-    global design out reports sdc_func setup_margin hold_margin signal_layers clock_layers
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/lib/outputs.tcl
 
-    load_stage $stage
-    set ::clock_tree_built 1
-    read_checked_sdc $sdc_func
-    set_propagated_clock [all_clocks]
-    read_spef build/signoff/$design/parasitics/SS.spef
-
-    remove_fillers
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    global_route -end_incremental
-
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route -output_drc $reports/7_eco_drc.rpt
-    filler_placement [get_lib_cells {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}]
-    global_connect
-    check_supplies
-
-    report_setup_figures eco
-    write_db $out/7_eco.odb
+# The routed stage is timed with its extracted parasitics at the slow and
+# the fast corner together, so that hold buffers for the fast corner keep
+# setup at the slow one.
+read_views_corners {SS FF}
+read_db $out/6_final.odb
+barred_cells
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set ::clock_tree_built 1
+read_checked_sdc $sdc_func
+set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+    read_spef -corner $corner $out/6_final.spef
 }
+report_setup_figures before_eco
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Only new and resized cells move, because every other instance is locked
+# around legalization.
+remove_fillers
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set markers [detailed_route_num_drvs]
+flow_figure eco_router_violations $markers
+if {$markers > 0} {
+    write_db $out/7_eco_failed.odb
+    error "the ECO route left $markers violations, listed in $reports/7_eco_drc.rpt"
+}
+filler_placement [get_lib_cells {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}]
+global_connect
+check_supplies
+
+write_outputs 7_final
+report_setup_figures after_eco

@@ -6,7 +6,8 @@ set -euo pipefail
 
 design=$1
 out=$2
-shift 2
+stage=$3
+shift 3
 extra_lefs=()
 extra_gds=()
 for view in "$@"; do
@@ -33,10 +34,10 @@ ${PYTHON_EXE:-python3} "$FLOW_HOME/util/generate_klayout_tech.py" \
 # The fake memories have no layout, so their cells stay empty.
 GDS_ALLOW_EMPTY='fake.*' klayout -zz \
   -rd design_name="$design" \
-  -rd in_def="$(realpath "$out")/6_final.def" \
+  -rd in_def="$(realpath "$out")/$stage.def" \
   -rd in_files="$(echo "$kit"/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds "${extra_gds[@]}")" \
   -rd seal_file="" \
-  -rd out_file="$(realpath "$out")/6_final.gds" \
+  -rd out_file="$(realpath "$out")/$stage.gds" \
   -rd tech_file="$tech" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"

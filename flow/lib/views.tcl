@@ -8,12 +8,12 @@ source flow/lib/stage.tcl
 # slow corner's clock-to-output and hides hold misses at the top.
 set corner $::env(CORNER)
 read_views $corner
-read_db $out/6_final.odb
+read_db $out/7_final.odb
 barred_cells
 
 set ::clock_tree_built 1
 read_checked_sdc $sdc_func
 set_propagated_clock [all_clocks]
-read_spef $out/6_final.spef
+read_spef $out/7_final.spef
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

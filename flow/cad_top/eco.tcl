@@ -1,8 +1,0 @@
-# ============================================================================
-# eco.tcl  Top repair round after routing
-# ============================================================================
-
-source flow/lib/stage.tcl
-source flow/lib/eco.tcl
-
-eco_round 6_final

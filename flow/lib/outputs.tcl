@@ -1,0 +1,15 @@
+# ============================================================================
+# outputs.tcl  Database, DEF, netlist and parasitics of a final stage
+# ============================================================================
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+proc write_outputs {name} {
+    global out kit_dir
+    write_db      $out/$name.odb
+    write_def     $out/$name.def
+    write_verilog $out/$name.v
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $out/$name.spef
+}

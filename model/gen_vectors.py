@@ -395,6 +395,7 @@ def run_errors(port, stream, rng):
     add_case(stream, "format_errors.txt", rng)
     add_case(stream, "axi_errors.txt", rng)
     add_case(stream, "axi_error_lines.txt", rng)
+    add_case(stream, "stalled_errors.txt", rng)
     stream.frame(small_frame(rng, 300))
 
 
@@ -409,10 +410,17 @@ def fault_frames(stream, rng, codes):
 
 
 def run_lanefault(port, stream, rng):
-    # Each fault kind runs on two ports, so every port relocks three times
-    codes = [(EVENT_BAD_HEADER, 0), (EVENT_BAD_CONTROL, 0), (EVENT_MARKER_LANE, port), (EVENT_MARKER_PLACE, 3 - port),
-             (EVENT_LANE_RESET, (port + 1) % 4), (EVENT_CLOCK_STOP, (port + 2) % 4)]
-    for code, lane in codes[port % 2::2]:
+    # Both marker faults run on every port, because each port checks its own
+    # marker rows. The other fault kinds run on two ports each.
+    codes = [(EVENT_BAD_HEADER, 0), (EVENT_BAD_CONTROL, 0), (EVENT_LANE_RESET, (port + 1) % 4),
+             (EVENT_CLOCK_STOP, (port + 2) % 4)]
+    codes = codes[port % 2::2] + [(EVENT_MARKER_LANE, port), (EVENT_MARKER_PLACE, 3 - port)]
+
+    # A barrier between the faults lets the bench read and clear the flags
+    # that each fault must raise on its own.
+    for index, (code, lane) in enumerate(codes):
+        if index > 0:
+            stream.event(EVENT_BARRIER)
         fault_frames(stream, rng, [(code, lane if code >= EVENT_MARKER_LANE else rng.randrange(4))])
 
 
@@ -436,9 +444,19 @@ def run_overflow(port, stream, rng):
     stream.frame(small_frame(rng, rng.randint(100, 300)))
 
 
+def miss_burst_frame(port):
+    """Twelve one-beat copies of new lines, each in a set of its own. All four
+    ports send it together after the warm-up barrier, which puts 48 misses
+    against the 16 entries of the miss table."""
+    base = 0x90_0000 + (port << 16)
+    copies = [("copy", base + ((128 + 32 * port + i) << 6), 16) for i in range(12)]
+    return copies + [("end", 16 * len(copies))]
+
+
 def run_fills(port, stream, rng):
     stream.mode = MODE_CRC
     warm_frame(port, stream, FILLS_HOT_BYTES)
+    stream.frame(miss_burst_frame(port))
     # Cold lines fall in sets 128 to 255 only, so the hot lines in sets 0 to
     # 127 are never evicted and their copies need no pacing.
     cold_base = 0x40_0000 + port * 0x10_0000

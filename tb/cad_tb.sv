@@ -1389,6 +1389,31 @@ module cad_tb;
     release_barrier(2);
   endtask
 
+  // The stream stops at a barrier after each fault. Every port must then
+  // show the flags of its own fault, which are cleared before the next one.
+  task automatic run_lanefault();
+    logic [31:0] status;
+    logic [31:0] sticky;
+    forever begin
+      wait_barrier();
+      if (!(at_barrier[0] || at_barrier[1] || at_barrier[2] || at_barrier[3])) begin
+        break;
+      end
+      for (int port = 0; port < 4; port++) begin
+        apb_read(port_register(port, REG_PORT_STATUS), status);
+        sticky = status & FLAG_STICKY;
+        if ((required_flags[port] & ~sticky) != 0 || (sticky & ~(required_flags[port] | allowed_flags[port])) != 0) begin
+          fail($sformatf("port %0d: PORT_STATUS flags %08h after a fault, required %08h, allowed %08h", port, sticky,
+                         required_flags[port], allowed_flags[port]));
+        end
+        apb_write(port_register(port, REG_PORT_STATUS), FLAG_STICKY);
+        required_flags[port] = '0;
+        allowed_flags[port]  = '0;
+      end
+      release_barrier(0);
+    end
+  endtask
+
   task automatic run_invalidate();
     for (int round = 0; round < 2; round++) begin
       wait_barrier();
@@ -1711,6 +1736,7 @@ module cad_tb;
         wait_barrier();
         release_barrier(0);
       end
+      "lanefault":  run_lanefault();
       "skew":       run_skew();
       "invalidate": run_invalidate();
       "rst_min":    run_rst_min();

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/lib/stage.tcl
+source flow/lib/gates.tcl
 
 load_stage 3_place
 read_checked_sdc $sdc_func
@@ -13,7 +14,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $trunk_wire_layer
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -48,6 +48,21 @@ proc clock_nets_below {net} {
     return $nets
 }
 
+# Register clock pins at and below a net, memories left out.
+proc flops_below {net} {
+    set pins {}
+    foreach below [clock_nets_below $net] {
+        foreach iterm [$below getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $pins
+}
+
 # Late arrival of the rising clock at a pin, in ps.
 proc clock_arrival {pin_name} {
     set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -69,6 +84,20 @@ proc arrival_spread {pins} {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
 }
+
+# Mean clock arrival of each branch, given as entry pin and flop pins.
+proc branch_means {branches} {
+    set means {}
+    foreach {iterm pins} $branches {
+        lappend means [lindex [arrival_spread $pins] 2]
+    }
+    return $means
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+prepare_clock_gates $clock_gate $clock_gate_and
 
 # ----------------------------------------------------------------------------
 # Partition latency
@@ -97,8 +126,9 @@ flow_figure partition_latency_ps [format "%.1f (view %.1f to %.1f)" $partition_l
 # ----------------------------------------------------------------------------
 # Root and sinks
 # ----------------------------------------------------------------------------
-# The floorplan fixed the root mux at the southwest corner. Every sink of
-# its net other than the partitions moves to the own-sink tree below.
+# The floorplan fixed the root mux at the southwest corner. The partitions
+# leave its net until the trunk reaches them, so that the tree builder sees
+# the top's own sinks alone.
 set ports {u_port0 u_port1 u_port2 u_port3}
 set root_net [[[$block findInst u_port0] findITerm core_clk] getNet]
 set root_mux ""
@@ -112,16 +142,87 @@ if {$root_mux eq ""} {
 }
 $root_net setSigType CLOCK
 
-set own_iterms {}
+foreach port $ports {
+    [[$block findInst $port] findITerm core_clk] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Memory clocks
+# ----------------------------------------------------------------------------
+# The tree builder puts macros on a tree of their own, which clocks them far
+# ahead of the flops. Each memory clock pin leaves its net for the build and
+# then joins the tree at the level of the nearest flop that shared that net.
+set partners {}
+foreach net [clock_nets_below $root_net] {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set best Inf
+        foreach sink [$net getITerms] {
+            set master [[$sink getInst] getMaster]
+            if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+            lassign [[$sink getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $sink
+            }
+        }
+        if {$nearest eq ""} {
+            error "no flop shares the clock net of [[$iterm getInst] getName]"
+        }
+        lappend partners $iterm $nearest
+    }
+}
+foreach {iterm partner} $partners {
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Own-sink and apb_clk trees
+# ----------------------------------------------------------------------------
+# With the partitions cut off, the core_clk tree holds the top's own sinks
+# alone.
+clock_tree_synthesis \
+    -root_buf [lindex $tree_buffers end] \
+    -buf_list $tree_buffers \
+    -sink_clustering_enable
+
+# A memory on the flop's leaf net would make that net late, so each memory
+# gets a leaf buffer of its own beside the flop's, fed from the same net.
+set index 0
+foreach {iterm partner} $partners {
+    set leaf [$partner getNet]
+    set parent ""
+    foreach driver [$leaf getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set parent [[[$driver getInst] findITerm A] getNet]
+            set leaf_master [[[$driver getInst] getMaster] getName]
+        }
+    }
+    if {$parent eq ""} {
+        $iterm connect $leaf
+        continue
+    }
+    lassign [[$partner getInst] getLocation] x y
+    incr index
+    set own_leaf [add_clock_buffer core_clk_memory_$index $leaf_master $x $y $parent]
+    $iterm connect $own_leaf
+}
+
+# The tree's top buffers leave the root net and later hang on one own root
+# beside the root mux, where the delay buffers go.
+set own_tops {}
 foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[[$iterm getInst] getName] in $ports} {
-        $iterm disconnect
-    } else {
-        lappend own_iterms $iterm
+    if {[$iterm isInputSignal]} {
+        lappend own_tops $iterm
         $iterm disconnect
     }
 }
+flow_figure own_tree_tops [llength $own_tops]
 
 # ----------------------------------------------------------------------------
 # Geometry
@@ -190,12 +291,13 @@ foreach net $trunk_nets {
 }
 
 # ----------------------------------------------------------------------------
-# Own sinks
+# Own root
 # ----------------------------------------------------------------------------
-# The top's flops, clock gates and memories hang on one root at the split,
-# fed from the trunk's end. Delay buffers go in front of it later.
-set own_root [add_clock_buffer core_clk_own $trunk_buffer $split_x [expr {$htree_y - [ord::microns_to_dbu 4.0]}] $trunk_end]
-foreach iterm $own_iterms {
+# Hung at the split, the own flops came out about 75 ps behind the
+# partitions' flops, because the own tree is deeper than the partition's.
+# The own root therefore takes the clock at the root mux, ahead of the trunk.
+set own_root [add_clock_buffer core_clk_own $trunk_buffer $root_x $root_y $root_net]
+foreach iterm $own_tops {
     $iterm connect $own_root
 }
 set own_nets [clock_nets_below $own_root]
@@ -219,69 +321,6 @@ flow_figure own_clock_nets [llength $own_nets]
 flow_figure own_flops [llength $flop_pins]
 flow_figure own_memories [llength $memory_pins]
 
-# The apb_clk tree starts at the output of its root mux.
-set apb_nets {}
-foreach iterm [[[$block findBTerm apb_clk] getNet] getITerms] {
-    foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-            lappend apb_nets {*}[clock_nets_below [$output getNet]]
-        }
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Memory clocks
-# ----------------------------------------------------------------------------
-# The tree builder puts macros on a tree of their own, which clocks them far
-# ahead of the flops. Each memory clock pin leaves its net for the build and
-# then joins the leaf net of the nearest flop that shared that net.
-set partners {}
-foreach net $own_nets {
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} continue
-        set box [$iterm getBBox]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest ""
-        set best Inf
-        foreach sink [$net getITerms] {
-            set master [[$sink getInst] getMaster]
-            if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-            lassign [[$sink getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best} {
-                set best $distance
-                set nearest $sink
-            }
-        }
-        if {$nearest eq ""} {
-            error "no flop shares the clock net of [[$iterm getInst] getName]"
-        }
-        lappend partners $iterm $nearest
-    }
-}
-foreach {iterm partner} $partners {
-    $iterm disconnect
-}
-
-# ----------------------------------------------------------------------------
-# Own-sink trees
-# ----------------------------------------------------------------------------
-# Only the listed nets get a tree, so the trunk and H-tree stay as placed.
-detailed_placement
-set tree_nets {}
-foreach net [concat $own_nets $apb_nets] {
-    lappend tree_nets [$net getName]
-}
-clock_tree_synthesis \
-    -clk_nets [join $tree_nets " "] \
-    -root_buf [lindex $tree_buffers end] \
-    -buf_list $tree_buffers \
-    -sink_clustering_enable
-
-foreach {iterm partner} $partners {
-    $iterm connect [$partner getNet]
-}
 detailed_placement
 
 set ::clock_tree_built 1
@@ -290,34 +329,162 @@ read_checked_sdc $sdc_func
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# The tree builder misjudges the gated branches, whose means come out up to
+# 70 ps either side of the ungated flops. A branch is the tree below one
+# clock gate, or a top of the tree with no gate below it. Delay buffers go
+# in front of every branch that is early against the latest one. The first
+# round adds one buffer to measure its delay, and the later rounds add what
+# is left of each gap.
+set branches {}
+foreach net $own_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+        set pins [flops_below [[[$iterm getInst] findITerm GCLK] getNet]]
+        if {[llength $pins]} {
+            lappend branches $iterm $pins
+        }
+    }
+}
+set gated_branches [expr {[llength $branches] / 2}]
+foreach iterm $own_tops {
+    set top_output ""
+    foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+            set top_output [$output getNet]
+        }
+    }
+    set gated 0
+    foreach net [clock_nets_below $top_output] {
+        foreach sink [$net getITerms] {
+            if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {
+                set gated 1
+            }
+        }
+    }
+    if {!$gated} {
+        lappend branches $iterm [flops_below $top_output]
+    }
+}
+flow_figure own_branches "[expr {[llength $branches] / 2}] ($gated_branches gated)"
+
+set step 0.0
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+    set means [branch_means $branches]
+    set latest [tcl::mathfunc::max {*}$means]
+    set plan {}
+    set count 0
+    foreach {iterm pins} $branches mean $means {
+        set gap [expr {$latest - $mean}]
+        if {$round == 0} {
+            set buffers [expr {$gap > $branch_gap_min ? 1 : 0}]
+        } elseif {$round == 1} {
+            set buffers [expr {int($gap / $step)}]
+        } else {
+            set buffers [expr {int(round($gap / $step))}]
+        }
+        if {$buffers > 0} {
+            lappend plan $iterm $pins $buffers $mean
+            incr count $buffers
+        }
+    }
+    if {$count == 0} break
+
+    foreach {iterm pins buffers mean} $plan {
+        set net [$iterm getNet]
+        lassign [[$iterm getInst] getLocation] x y
+        $iterm disconnect
+        for {set index 0} {$index < $buffers} {incr index} {
+            incr added
+            set net [add_clock_buffer core_clk_branch_delay_$added $delay_buffer $x $y $net]
+        }
+        $iterm connect $net
+    }
+    estimate_parasitics -placement
+
+    if {$round == 0} {
+        set change 0.0
+        foreach {iterm pins buffers mean} $plan {
+            set change [expr {$change + [lindex [arrival_spread $pins] 2] - $mean}]
+        }
+        set step [expr {max(5.0, $change / $count)}]
+    }
+}
+flow_figure branch_delay_buffers [format "%d (%.1f ps each)" $added $step]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early flops
+# ----------------------------------------------------------------------------
+# The tree builder leaves a few flops on shallower leaves. Each flop more
+# than early_flop_margin ahead of the own mean gets delay buffers of its own,
+# at the delay per buffer measured above.
+set own_mean [lindex [arrival_spread $flop_pins] 2]
+set early_flops {}
+foreach pin $flop_pins {
+    set lead [expr {$own_mean - [clock_arrival $pin]}]
+    if {$lead > $early_flop_margin} {
+        lappend early_flops $pin [expr {$step > 0 ? max(1, int(round($lead / $step))) : 1}]
+    }
+}
+set added 0
+foreach {pin buffers} $early_flops {
+    set inst [$block findInst [file dirname $pin]]
+    set clock [$inst findITerm [file tail $pin]]
+    set net [$clock getNet]
+    lassign [$inst getLocation] x y
+    $clock disconnect
+    for {set index 0} {$index < $buffers} {incr index} {
+        incr added
+        set net [add_clock_buffer core_clk_flop_delay_$added $delay_buffer $x $y $net]
+    }
+    $clock connect $net
+}
+flow_figure early_flops "[expr {[llength $early_flops] / 2}] ($added delay buffers)"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Own-sink latency
 # ----------------------------------------------------------------------------
 # The own flops must see the clock when the partitions' flops do, which is
 # the arrival at the partition pins plus the partition's own latency. Delay
-# buffers go in front of the own root, one at a time, while that brings the
-# mean closer.
+# buffers go in front of the own root, or of the split when the own flops are
+# late, one at a time, while that brings the means closer.
 set port_pins {}
 foreach port $ports {
     lappend port_pins $port/core_clk
 }
-set target [expr {[lindex [arrival_spread $port_pins] 2] + $partition_latency}]
-set gap [expr {$target - [lindex [arrival_spread $flop_pins] 2]}]
+set own_inst [$block findInst core_clk_own]
+set split_inst [$block findInst core_clk_split]
+set gap [expr {[lindex [arrival_spread $port_pins] 2] + $partition_latency - [lindex [arrival_spread $flop_pins] 2]}]
 set step 0.0
 set delays 0
-set own_inst [$block findInst core_clk_own]
-lassign [$own_inst getLocation] own_x own_y
-while {$gap > $step / 2 && $delays < $delay_buffers_max} {
-    incr delays
-    set own_input [$own_inst findITerm A]
-    set previous [$own_input getNet]
-    $own_input disconnect
-    set delayed [add_clock_buffer core_clk_delay_$delays $delay_buffer $own_x $own_y $previous]
-    $own_input connect $delayed
+set trunk_delays 0
+while {abs($gap) > $step / 2 && $delays + $trunk_delays < $delay_buffers_max} {
+    if {$gap > 0} {
+        incr delays
+        set inst $own_inst
+        set name core_clk_delay_$delays
+    } else {
+        incr trunk_delays
+        set inst $split_inst
+        set name core_clk_trunk_delay_$trunk_delays
+    }
+    lassign [$inst getLocation] x y
+    set input [$inst findITerm A]
+    set previous [$input getNet]
+    $input disconnect
+    $input connect [add_clock_buffer $name $delay_buffer $x $y $previous]
     estimate_parasitics -placement
     set last $gap
-    set gap [expr {$target - [lindex [arrival_spread $flop_pins] 2]}]
-    set step [expr {$last - $gap}]
+    set gap [expr {[lindex [arrival_spread $port_pins] 2] + $partition_latency - [lindex [arrival_spread $flop_pins] 2]}]
+    set step [expr {abs($last - $gap)}]
 }
+flow_figure trunk_delay_buffers $trunk_delays
 flow_figure own_delay_buffers $delays
 flow_figure own_balance_gap_ps [format "%.1f (last buffer %.1f)" $gap $step]
 detailed_placement
@@ -350,6 +517,14 @@ flow_figure own_flop_latency_ps [format "%.1f to %.1f, mean %.1f" $own_min $own_
 flow_figure own_memory_latency_ps [format "%.1f to %.1f" $memory_min $memory_max]
 flow_figure partition_sink_mean_ps [format %.1f [expr {$port_mean + $partition_latency}]]
 flow_figure own_minus_partition_ps [format %.1f [expr {$own_mean - $port_mean - $partition_latency}]]
+flow_figure latest_partition_sink_ps [format %.1f [expr {[tcl::mathfunc::max {*}$port_times] + $view_max}]]
+
+set apb_pins {}
+foreach pin [all_registers -clock apb_clk -clock_pins] {
+    lappend apb_pins [get_full_name $pin]
+}
+lassign [arrival_spread $apb_pins] apb_min apb_max apb_mean
+flow_figure apb_flop_latency_ps [format "%.1f to %.1f, skew %.1f" $apb_min $apb_max [expr {$apb_max - $apb_min}]]
 
 report_clock_skew > $reports/4_cts_skew.txt
 report_clock_latency > $reports/4_cts_latency.txt

@@ -36,15 +36,20 @@ set tap_distance       25
 # ----------------------------------------------------------------------------
 # The trunk and H-tree run on M6 and M7 at twice the minimum width and
 # spacing. The H-tree runs along the band, htree_drop below the partitions.
+# Every clock cell is SLVT, as in the partition, to keep the insertion short.
 set root_site          {2.0 2.0}
 set trunk_repeat       120.0
-set trunk_buffer       BUFx12f_ASAP7_75t_L
+set trunk_buffer       BUFx12f_ASAP7_75t_SL
 set trunk_rule         {M6 0.064 M7 0.064}
 set trunk_wire_layer   M7
 set htree_drop         6.0
-set tree_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set delay_buffer       BUFx4_ASAP7_75t_L
+set tree_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set delay_buffer       BUFx4_ASAP7_75t_SL
 set delay_buffers_max  24
+set branch_gap_min     10.0
+set early_flop_margin  25.0
+set clock_gate         ICGx3_ASAP7_75t_SL
+set clock_gate_and     AND2x2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Scan

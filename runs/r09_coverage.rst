@@ -175,3 +175,102 @@ Number  Draw     Change
 The coverage and mutants of ``cad_top`` ran from a clean export of the
 commit, because the working copy of its configuration named a file that did
 not yet exist.
+
+7. Top mutant survivors answered
+================================
+
+The top's draw was repeated with ``signoff run signoff/cad_top.toml --only
+mutants`` at commit ``1961b32``, after the size changes of run r10. It is
+the same draw as in section 5, with the same ten survivors (1,047 s). The
+bench of commit ``b6df0ea`` answers three of the seven control survivors
+with stimulus taken from the specification.
+
+Mutant 108 lets row 0 of a marker period pass without four good markers.
+The ``lanefault`` run gave the wrong-lane marker to ports 0 and 2 only, and
+it read the sticky flags only at the end of the run, where the lane resets
+and misplaced markers of port 1 also leave ``ALIGN_LOSS``. Every port now
+takes both marker faults. The stream stops at a barrier after each fault,
+and each port must then show exactly the flags of its own fault, which are
+cleared before the next one. The mutant fails there::
+
+    BENCH FAIL port 1: PORT_STATUS flags 00000000 after a fault, required
+    00000200, allowed 00000700
+
+Mutant 102 lets an unknown opcode close the frame while the check stage is
+full, so the abort record is lost, and with it ``FORMAT_ERROR`` and the
+frame's last partial beat. The new case ``tests/cases/stalled_errors.txt``
+puts a 1,000-byte run ahead of two to four short records and then a bad
+opcode or a frame start. The run holds the job register for 63 cycles, so
+the job queue and the check stage are full when the bad byte reaches the
+window. The ``errors`` run sends the case on every port, and the mutant
+runs the aborted frame into the next one::
+
+    BENCH FAIL port 2 frame 23 beat 62 (port beat 217, risk 0, frame 24
+    sending): expected 00000000001312113d3d3d3d3d3d3d3d be 07ff, got
+    3e3e3e3e3e1312113d3d3d3d3d3d3d3d be ffff
+
+Mutant 95 writes the line, way and first waiter of miss entry 14 at every
+allocation. Entries are taken lowest first, so entry 14 is in use only
+while entries 0 to 13 are, and the sender pacing of the runs never kept
+that many misses in flight. The ``fills`` run now starts, after its warm-up
+barrier, with a frame of twelve one-beat copies of new lines on every port,
+each line in a set of its own. The 48 misses meet a full miss table, and
+the mutant fails the frame's CRC::
+
+    BENCH FAIL port 1 frame 1: CRC-32 7835974b, expected 06e71bef
+
+The counts of both levels before and after are listed in the following
+table. The runs before used the bench of commit ``1961b32`` and the runs
+after that of commit ``b6df0ea``, with the same RTL.
+
+=========  =======  ================  ================  ==================
+Level      Draw     Caught, before    Caught, after     Bar
+=========  =======  ================  ================  ==================
+cad_top    all      27 of 30          27 of 30          26 of 30 (85 %)
+cad_top    control  13 of 20          16 of 20          14 of 20 (70 %)
+cad_port   all      28 of 30          28 of 30          26 of 30 (85 %)
+cad_port   control  19 of 20          19 of 20          14 of 20 (70 %)
+=========  =======  ================  ================  ==================
+
+The four control survivors of ``cad_top`` that remain are listed in the
+following table. Each of them changes only a timing or a value that the
+specification leaves free.
+
+======  ==============================================================================
+Number  Reason
+======  ==============================================================================
+90      The partition's read data register also loads while no access is valid. The
+        top takes it only with ``reg_ready``, so only the answer to a port register
+        write changes, and ``apb_prdata`` is undefined on a write.
+93      An abort waits one cycle more when a row is in flight and the word queue is
+        empty. Rows wait for the abort in either case, so the parser gets the same
+        beats in the same order one cycle later, and the point of a lane fault's abort
+        is free.
+97      The deskew beat register is not refilled while the parser's skid buffer is
+        full, so a stall holds 16 bytes less before a lane overflows. The
+        specification gives the stall that the lanes absorb only as an observed
+        figure, so no stall length follows from it that separates the two.
+100     A returned request credit is used one cycle later when none is left. With 8
+        credits on a loop of seven cycles the count does not reach zero on hits. The
+        workload run with the mutant gives 966 against 967, and port 1 retires 2,899
+        full beats in the window against 2,908.
+======  ==============================================================================
+
+The survivors of the draw over all modules are unchanged (3, 10 and 13).
+At ``cad_port`` the survivors are 10, 28 and 100 of section 2 before and
+after, and its bars pass.
+
+The twelve runs pass in 26.4 s of simulation with ``tb/run_bench.sh``
+against 25.0 s before, and sign-off counts 19.8 s at the top. The
+``lanefault`` run grew from 2.3 to 2.9 s and ``fills`` from 1.7 to 2.1 s.
+The bench also passes at ``ROB_DEPTH`` 8 (25.8 s, workload 777) and 24
+(34.5 s, workload 965).
+
+The bench does not read ``STATUS`` during the burst of the ``fills`` run, so
+that 16 miss entries are in use is shown only by mutant 95 failing. The
+sign-off run after the change ends in FAIL for one item alone, the row
+``cad_top:mutants`` of ``signoff/pending``, under which nothing fails any
+more::
+
+    fail pending/*: nothing fails under the pending row cad_top:mutants:
+    remove the row

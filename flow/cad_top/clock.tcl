@@ -85,6 +85,17 @@ proc arrival_spread {pins} {
     return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
 }
 
+# Middle of a list of {iterm x y} entries.
+proc places_centre {places} {
+    set x 0
+    set y 0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 1]}]
+        set y [expr {$y + [lindex $place 2]}]
+    }
+    return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+
 # Mean clock arrival of each branch, given as entry pin and flop pins.
 proc branch_means {branches} {
     set means {}
@@ -444,6 +455,59 @@ foreach {pin buffers} $early_flops {
     $clock connect $net
 }
 flow_figure early_flops "[expr {[llength $early_flops] / 2}] ($added delay buffers)"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Late leaves
+# ----------------------------------------------------------------------------
+# A leaf net that spans a wide area can hold flops more than late_leaf_margin
+# behind the own mean. Its buffer moves to the middle of the nearer half of
+# its flops, and a copy fed from the same net drives the farther half.
+set own_mean [lindex [arrival_spread $flop_pins] 2]
+set late_nets {}
+foreach pin $flop_pins {
+    if {[clock_arrival $pin] - $own_mean > $late_leaf_margin} {
+        set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+        if {$net ni $late_nets} {
+            lappend late_nets $net
+        }
+    }
+}
+set halved 0
+foreach net $late_nets {
+    set driver ""
+    set places {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend places [list $iterm $x $y]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $places] < 2} continue
+
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set places [lsort -integer -index [expr {$wide ? 1 : 2}] $places]
+    set half [expr {[llength $places] / 2}]
+    set near [lrange $places 0 [expr {$half - 1}]]
+    set far [lrange $places $half end]
+
+    lassign [places_centre $near] x y
+    $driver setLocation $x $y
+    lassign [places_centre $far] x y
+    incr halved
+    set twin [add_clock_buffer core_clk_leaf_half_$halved [[$driver getMaster] getName] $x $y [[$driver findITerm A] getNet]]
+    foreach place $far {
+        set iterm [lindex $place 0]
+        $iterm disconnect
+        $iterm connect $twin
+    }
+}
+flow_figure late_leaves_halved $halved
 detailed_placement
 estimate_parasitics -placement
 

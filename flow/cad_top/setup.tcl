@@ -48,6 +48,7 @@ set delay_buffer       BUFx4_ASAP7_75t_SL
 set delay_buffers_max  24
 set branch_gap_min     10.0
 set early_flop_margin  25.0
+set late_leaf_margin   25.0
 set clock_gate         ICGx3_ASAP7_75t_SL
 set clock_gate_and     AND2x2_ASAP7_75t_L
 

@@ -11,3 +11,4 @@ r09,898d6d6,both,coverage and mutants,,,,,,,coverage lines 100% at both levels a
 r10,5c74fdb,cad_top,synthesis,,,,,,6176.2,38791 cells (35821 logic) after the size changes; bench 12 of 12 and hit_beats_per_kcycle 967
 r11,cd5ef14,both,scan shift,,,,,,,8 of 8 partition chains and 36 of 36 top chains pass on development netlists; a broken link fails chain 5 alone
 r12,0967936,cad_top,clock first form,,,,,,,trunk 308 ps at each partition pin at SS; own flops 566-705 ps before repair; gated branches not balanced
+r13,b6df0ea,both,mutants,,,,,,,cad_top control draw 13 to 16 of 20 (bar 14) and all modules 27 of 30; cad_port 28 of 30 and 19 of 20 unchanged; bench 12 of 12 in 26.4 s; recorded in r09 section 7

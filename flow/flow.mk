@@ -132,7 +132,7 @@ sources-top: $(TOP_DIR)/2_floorplan.odb
 # ----------------------------------------------------------------------------
 # Placement to GDS, the same stages at both levels
 # ----------------------------------------------------------------------------
-# $(call back_end,LEVEL,DIR,SETUP,SDC,CLOCK_SCRIPT,EXTRA_VIEWS)
+# $(call back_end,LEVEL,DIR,SETUP,SDC,CLOCK_SCRIPT,EXTRA_VIEWS,CLOCK_LIBRARY)
 define back_end
 $(2)/3_1_gpl.odb: $(2)/2_floorplan.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/3_1_gpl --log $(2)/logs/3_1_gpl.log \
@@ -148,7 +148,7 @@ $(2)/3_place.odb: $(2)/3_1_gpl.odb FORCE
 
 $(2)/4_1_cts.odb: $(2)/3_place.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/4_1_cts --log $(2)/logs/4_1_cts.log \
-	  --inputs $$< $$(FLOW_LIB) $(5) $(3) $(4) \
+	  --inputs $$< $$(FLOW_LIB) $(5) $(7) $(3) $(4) \
 	  --outputs $$@ $$(STAGE_ENV) -- \
 	  env BLOCK=$(1) $$(RUN_OR) $(5)
 
@@ -190,7 +190,7 @@ $(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
 endef
 
 $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,))
-$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(PORT_LIBS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(PORT_LIBS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl))
 
 gpl-port: $(PORT_DIR)/3_1_gpl.odb
 place-port: $(PORT_DIR)/3_place.odb

@@ -91,9 +91,11 @@ module cad_req_xbar (
   logic [3:0][7:0]       queue_write;
   logic [3:0][7:0]       queue_after;
   logic [3:0][3:0]       queue_count;
+  logic [3:0]            queue_filled;
+  logic [3:0]            queue_several;
 
   logic [3:0]            cand_valid;
-  logic [3:0]            cand_queued;
+  logic [3:0][40:0]      cand_entry;
   logic [3:0][35:0]      cand_addr;
   logic [3:0][4:0]       cand_tag;
   logic [3:0]            grant;
@@ -128,18 +130,14 @@ module cad_req_xbar (
     reject_entry <= hit_entry_wait;
   end
 
+  // The candidate is the queue head, or the top request while the queue is
+  // empty. It is held in its own register, loaded one cycle ahead, so that
+  // the issue logic starts from flip-flops.
   always_comb begin
-    logic [40:0] head;
-
     for (int p = 0; p < 4; p++) begin
-      cand_queued[p] = queue_count[p] != 4'd0;
-      cand_valid[p]  = cand_queued[p] || top_valid[p];
-      head           = {41{!cand_queued[p]}} & {top_addr[p], top_tag[p]};
-      for (int i = 0; i < 8; i++) begin
-        head = head | ({41{cand_queued[p] && queue_read[p][i]}} & queue[p][i]);
-      end
-      cand_addr[p] = head[40:5];
-      cand_tag[p]  = head[4:0];
+      cand_valid[p] = queue_filled[p] || top_valid[p];
+      cand_addr[p]  = cand_entry[p][40:5];
+      cand_tag[p]   = cand_entry[p][4:0];
     end
   end
 
@@ -158,8 +156,8 @@ module cad_req_xbar (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pop_head[p] = grant[p] && cand_queued[p];
-      push_top[p] = top_valid[p] && !(grant[p] && !cand_queued[p]);
+      pop_head[p] = grant[p] && queue_filled[p];
+      push_top[p] = top_valid[p] && !(grant[p] && !queue_filled[p]);
     end
   end
 
@@ -170,25 +168,119 @@ module cad_req_xbar (
     end
   end
 
+  // Occupancy before the grant. A grant always removes one entry, because a
+  // granted empty queue issues its top request, which then is not pushed.
+  logic [3:0][3:0] count_base;
+  logic [3:0][3:0] count_less;
+  logic [3:0]      filled_next;
+  logic [3:0]      several_next;
+  logic [3:0][7:0] write_granted;
+  logic [3:0][7:0] write_idle;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      count_base[p]   = queue_count[p] + {3'b000, reject_here[p]} + {3'b000, top_valid[p]};
+      count_less[p]   = count_base[p] - 4'd1;
+      filled_next[p]  = grant[p] ? count_base[p] >= 4'd2 : count_base[p] >= 4'd1;
+      several_next[p] = grant[p] ? count_base[p] >= 4'd3 : count_base[p] >= 4'd2;
+    end
+  end
+
+  // Write place for a granted and for an idle port
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      if (reject_here[p] && top_valid[p]) begin
+        write_idle[p] = {queue_write[p][5:0], queue_write[p][7:6]};
+      end else if (reject_here[p] || top_valid[p]) begin
+        write_idle[p] = queue_after[p];
+      end else begin
+        write_idle[p] = queue_write[p];
+      end
+      if (reject_here[p] && top_valid[p] && queue_filled[p]) begin
+        write_granted[p] = {queue_write[p][5:0], queue_write[p][7:6]};
+      end else if (reject_here[p] || (top_valid[p] && queue_filled[p])) begin
+        write_granted[p] = queue_after[p];
+      end else begin
+        write_granted[p] = queue_write[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_read  <= {4{8'd1}};
-      queue_write <= {4{8'd1}};
-      queue_count <= '0;
+      queue_read    <= {4{8'd1}};
+      queue_write   <= {4{8'd1}};
+      queue_count   <= '0;
+      queue_filled  <= '0;
+      queue_several <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (pop_head[p]) begin
           queue_read[p] <= {queue_read[p][6:0], queue_read[p][7]};
         end
-        if (reject_here[p] && push_top[p]) begin
-          queue_write[p] <= {queue_write[p][5:0], queue_write[p][7:6]};
-        end else if (reject_here[p] || push_top[p]) begin
-          queue_write[p] <= queue_after[p];
-        end
-        queue_count[p] <= queue_count[p] + {3'b000, reject_here[p]} + {3'b000, push_top[p]}
-                          - {3'b000, pop_head[p]};
+        queue_write[p] <= grant[p] ? write_granted[p] : write_idle[p];
+        queue_count[p] <= grant[p] ? count_less[p] : count_base[p];
+      end
+      queue_filled  <= filled_next;
+      queue_several <= several_next;
+    end
+  end
+
+  // ==========================================================================
+  // Next candidate
+  // ==========================================================================
+  // After a pop the next head is the second entry, or, from a queue of one,
+  // the entry written in this cycle. A reject is written ahead of the top
+  // request.
+  logic [3:0][40:0] second_entry;
+  logic [3:0][40:0] refill_entry;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      second_entry[p] = '0;
+      for (int i = 0; i < 8; i++) begin
+        second_entry[p] = second_entry[p] | ({41{queue_read[p][(i + 7) % 8]}} & queue[p][i]);
+      end
+      if (queue_several[p]) begin
+        refill_entry[p] = second_entry[p];
+      end else if (reject_here[p]) begin
+        refill_entry[p] = reject_entry[p];
+      end else begin
+        refill_entry[p] = {top_addr[p], top_tag[p]};
       end
     end
+  end
+
+  // The next candidate is formed for a granted and for an idle port, and
+  // the late grant only picks one. A granted queue never holds its head.
+  logic [3:0]       load_granted;
+  logic [3:0]       load_idle;
+  logic [3:0][40:0] cand_granted;
+  logic [3:0][40:0] cand_idle;
+  logic [3:0][40:0] cand_next;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      load_granted[p] = !rst_n || count_base[p] < 4'd2;
+      load_idle[p]    = !rst_n || count_base[p] == 4'd0;
+      if (load_granted[p]) begin
+        cand_granted[p] = {req_addr[p], req_tag[p]};
+      end else begin
+        cand_granted[p] = refill_entry[p];
+      end
+      if (load_idle[p]) begin
+        cand_idle[p] = {req_addr[p], req_tag[p]};
+      end else if (queue_filled[p]) begin
+        cand_idle[p] = cand_entry[p];
+      end else begin
+        cand_idle[p] = refill_entry[p];
+      end
+      cand_next[p] = ({41{grant[p]}} & cand_granted[p]) | ({41{!grant[p]}} & cand_idle[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_entry <= cand_next;
   end
 
   // Each queue place has its own clock gate, which saves the hold
@@ -200,8 +292,10 @@ module cad_req_xbar (
       logic        place_clk;
       logic [40:0] place;
 
+      // The top request is written even when it issues at once, which keeps
+      // the grant off the gate enable. The place then lies beyond the tail.
       assign take_reject = reject_here[p] && queue_write[p][i];
-      assign take_top    = push_top[p] && (reject_here[p] ? queue_after[p][i] : queue_write[p][i]);
+      assign take_top    = top_valid[p] && (reject_here[p] ? queue_after[p][i] : queue_write[p][i]);
 
       cad_clk_gate u_gate (
         .clk       (clk),
@@ -234,6 +328,8 @@ module cad_req_xbar (
   logic [3:0]       follow_hit;
   logic [3:0][1:0]  lead_age;
   logic [3:0][33:0] lead_line;
+  logic [3:0]       reuse_match;
+  logic [3:0]       lead_match;
 
   logic [3:0]       reuse_next_valid;
   logic [3:0][33:0] reuse_next_line;
@@ -241,10 +337,73 @@ module cad_req_xbar (
 
   // The two beats after a lookup are issued before its result is known, so
   // they follow the lookup and take its hit and way in the tag stage.
+  logic [3:0]       needs_tag;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      reuse_hit[p]  = reuse_valid[p] && reuse_line[p] == cand_addr[p][35:2];
-      follow_hit[p] = !reuse_hit[p] && lead_age[p] != 2'd0 && lead_line[p] == cand_addr[p][35:2];
+      reuse_hit[p]  = reuse_valid[p] && reuse_match[p];
+      follow_hit[p] = !reuse_hit[p] && lead_age[p] != 2'd0 && lead_match[p];
+      needs_tag[p]  = !reuse_hit[p] && !follow_hit[p];
+    end
+  end
+
+  // Every line that the next candidate or the next lead line can be is
+  // compared early, and the grant only picks a result. A held candidate
+  // keeps its lead line, so the registered result stands for it.
+  logic [3:0] reuse_equal_req;
+  logic [3:0] reuse_equal_hold;
+  logic [3:0] reuse_equal_refill;
+  logic [3:0] lead_equal_req;
+  logic [3:0] lead_equal_hold;
+  logic [3:0] lead_equal_refill;
+  logic [3:0] cand_equal_req;
+  logic [3:0] cand_equal_refill;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      reuse_equal_req[p]    = reuse_next_line[p] == req_addr[p][35:2];
+      reuse_equal_hold[p]   = reuse_next_line[p] == cand_addr[p][35:2];
+      reuse_equal_refill[p] = reuse_next_line[p] == refill_entry[p][40:7];
+      lead_equal_req[p]     = lead_line[p] == req_addr[p][35:2];
+      lead_equal_hold[p]    = lead_match[p];
+      lead_equal_refill[p]  = lead_line[p] == refill_entry[p][40:7];
+      cand_equal_req[p]     = cand_addr[p][35:2] == req_addr[p][35:2];
+      cand_equal_refill[p]  = cand_addr[p][35:2] == refill_entry[p][40:7];
+    end
+  end
+
+  // A granted port looks up exactly when it needs the tag, and then its own
+  // line becomes the lead line.
+  logic [3:0] reuse_granted;
+  logic [3:0] reuse_idle;
+  logic [3:0] lead_granted;
+  logic [3:0] lead_idle;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      reuse_granted[p] = load_granted[p] ? reuse_equal_req[p] : reuse_equal_refill[p];
+      if (load_granted[p]) begin
+        lead_granted[p] = needs_tag[p] ? cand_equal_req[p] : lead_equal_req[p];
+      end else begin
+        lead_granted[p] = needs_tag[p] ? cand_equal_refill[p] : lead_equal_refill[p];
+      end
+      if (load_idle[p]) begin
+        reuse_idle[p] = reuse_equal_req[p];
+        lead_idle[p]  = lead_equal_req[p];
+      end else if (queue_filled[p]) begin
+        reuse_idle[p] = reuse_equal_hold[p];
+        lead_idle[p]  = lead_equal_hold[p];
+      end else begin
+        reuse_idle[p] = reuse_equal_refill[p];
+        lead_idle[p]  = lead_equal_refill[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      reuse_match[p] <= (grant[p] && reuse_granted[p]) || (!grant[p] && reuse_idle[p]);
+      lead_match[p]  <= (grant[p] && lead_granted[p]) || (!grant[p] && lead_idle[p]);
     end
   end
 
@@ -315,45 +474,118 @@ module cad_req_xbar (
   logic       replay_go;
   logic [3:0] issue_fresh;
   logic [1:0] priority_first;
-  logic [3:0] want;
 
   assign replay_go     = replay_valid && !(fill_block_valid && fill_block_bank == replay_addr[2:0]);
   assign replay_accept = replay_go;
 
+  // Rotating priority in XOR order, which is fair between every two ports.
+  // A bank and a tag copy serve one request per cycle. In the order first,
+  // first ^ 1, first ^ 2, first ^ 3 the first two ports share a tag copy,
+  // and so do the last two.
+  function automatic logic [3:0] ordered_grant(
+    input logic [3:0]      request,
+    input logic [3:0]      tag_need,
+    input logic [3:0][3:0] bank_equal,
+    input logic [1:0]      first
+  );
+    logic [3:0][3:0] order;
+    int a;
+    int b;
+    int c;
+    int d;
+
+    ordered_grant = '0;
+    for (int f = 0; f < 4; f++) begin
+      a = f;
+      b = f ^ 1;
+      c = f ^ 2;
+      d = f ^ 3;
+      order[f]    = '0;
+      order[f][a] = request[a];
+      order[f][b] = request[b]
+                 && !(request[a] && (bank_equal[a][b] || (tag_need[a] && tag_need[b])));
+      order[f][c] = request[c]
+                 && !(order[f][a] && bank_equal[a][c])
+                 && !(order[f][b] && bank_equal[b][c]);
+      order[f][d] = request[d]
+                 && !(order[f][a] && bank_equal[a][d])
+                 && !(order[f][b] && bank_equal[b][d])
+                 && !(order[f][c] && (bank_equal[c][d] || (tag_need[c] && tag_need[d])));
+      ordered_grant = ordered_grant | ({4{first == 2'(f)}} & order[f]);
+    end
+  endfunction
+
+  logic [3:0][3:0] same_bank;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      want[p] = cand_valid[p]
-             && !inval_busy
-             && !(replay_go && replay_port == 2'(p))
-             && !(replay_go && replay_addr[2:0] == cand_addr[p][2:0])
-             && !(fill_block_valid && fill_block_bank == cand_addr[p][2:0])
-             && (reuse_hit[p] || follow_hit[p] || !tag_busy);
+      for (int q = 0; q < 4; q++) begin
+        same_bank[p][q] = cand_addr[p][2:0] == cand_addr[q][2:0];
+      end
     end
   end
 
-  // Rotating priority in XOR order, which is fair between every two ports.
-  // A bank and a tag copy serve one request per cycle.
-  logic [3:0] needs_tag;
-
-  assign needs_tag = ~reuse_hit & ~follow_hit;
+  // Grant table of each port over the other three requests
+  logic [3:0][7:0] grant_table;
 
   always_comb begin
-    logic [7:0] bank_taken;
-    logic [1:0] copy_taken;
-    logic [1:0] p;
+    logic [3:0] pattern;
+    logic [3:0] pattern_grant;
+    int         bit_index;
 
-    grant      = '0;
-    bank_taken = '0;
-    copy_taken = '0;
-    for (int k = 0; k < 4; k++) begin
-      p = priority_first ^ 2'(k);
-      if (want[p] && !bank_taken[cand_addr[p][2:0]] && !(needs_tag[p] && copy_taken[p[1]])) begin
-        grant[p]                     = 1'b1;
-        bank_taken[cand_addr[p][2:0]] = 1'b1;
-        if (needs_tag[p]) begin
-          copy_taken[p[1]] = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int o = 0; o < 8; o++) begin
+        bit_index = 0;
+        for (int q = 0; q < 4; q++) begin
+          if (q == p) begin
+            pattern[q] = 1'b1;
+          end else begin
+            pattern[q] = o[bit_index];
+            bit_index  = bit_index + 1;
+          end
         end
+        pattern_grant     = ordered_grant(pattern, needs_tag, same_bank, priority_first);
+        grant_table[p][o] = pattern_grant[p];
       end
+    end
+  end
+
+  // Only the requests arrive late, with the tag write and the waiting fill
+  // beat. They are formed for a free and for a busy tag copy, so the tag
+  // write only picks the grant at the end.
+  logic [3:0] want_free;
+  logic [3:0] want_busy;
+  logic [3:0] grant_free;
+  logic [3:0] grant_busy;
+  logic [3:0] lookup_grant;
+
+  function automatic logic [2:0] other_ports(input logic [3:0] request, input int p);
+    int bit_index;
+
+    other_ports = '0;
+    bit_index   = 0;
+    for (int q = 0; q < 4; q++) begin
+      if (q != p) begin
+        other_ports[bit_index] = request[q];
+        bit_index              = bit_index + 1;
+      end
+    end
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      want_free[p] = cand_valid[p]
+                  && !inval_busy
+                  && !(replay_go && replay_port == 2'(p))
+                  && !(replay_go && replay_addr[2:0] == cand_addr[p][2:0])
+                  && !(fill_block_valid && fill_block_bank == cand_addr[p][2:0]);
+      want_busy[p] = want_free[p] && !needs_tag[p];
+    end
+    for (int p = 0; p < 4; p++) begin
+      grant_free[p]   = want_free[p] && grant_table[p][other_ports(want_free, p)];
+      grant_busy[p]   = want_busy[p] && grant_table[p][other_ports(want_busy, p)];
+      grant[p]        = tag_busy ? grant_busy[p] : grant_free[p];
+      lookup_grant[p] = !tag_busy && grant_free[p] && needs_tag[p];
     end
   end
 
@@ -382,10 +614,10 @@ module cad_req_xbar (
         issue_err[p]    = replay_err;
       end else begin
         issue_valid[p]  = grant[p];
-        issue_lookup[p] = grant[p] && needs_tag[p];
+        issue_lookup[p] = lookup_grant[p];
         issue_follow[p] = grant[p] && follow_hit[p];
         issue_replay[p] = 1'b0;
-        issue_fresh[p]  = grant[p] && !cand_queued[p];
+        issue_fresh[p]  = grant[p] && !queue_filled[p];
         issue_addr[p]   = cand_addr[p];
         issue_tag[p]    = cand_tag[p];
         issue_way[p]    = reuse_way[p];
@@ -424,6 +656,73 @@ module cad_req_xbar (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Early forms against their direct forms
+  // ==========================================================================
+  logic [3:0]       want_direct;
+  logic [3:0]       grant_direct;
+  logic [3:0][40:0] head_direct;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      want_direct[p] = cand_valid[p]
+                    && !inval_busy
+                    && !(replay_go && replay_port == 2'(p))
+                    && !(replay_go && replay_addr[2:0] == cand_addr[p][2:0])
+                    && !(fill_block_valid && fill_block_bank == cand_addr[p][2:0])
+                    && (reuse_hit[p] || follow_hit[p] || !tag_busy);
+    end
+  end
+
+  always_comb begin
+    logic [7:0] bank_taken;
+    logic [1:0] copy_taken;
+    logic [1:0] p;
+
+    grant_direct = '0;
+    bank_taken   = '0;
+    copy_taken   = '0;
+    for (int k = 0; k < 4; k++) begin
+      p = priority_first ^ 2'(k);
+      if (want_direct[p] && !bank_taken[cand_addr[p][2:0]] && !(needs_tag[p] && copy_taken[p[1]])) begin
+        grant_direct[p]               = 1'b1;
+        bank_taken[cand_addr[p][2:0]] = 1'b1;
+        if (needs_tag[p]) begin
+          copy_taken[p[1]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      head_direct[p] = '0;
+      for (int i = 0; i < 8; i++) begin
+        head_direct[p] = head_direct[p] | ({41{queue_read[p][i]}} & queue[p][i]);
+      end
+    end
+  end
+
+  // Sampled on the falling edge, once the reset of the rising edge has acted
+  always @(negedge clk) begin
+    if (rst_n) begin
+      assert (grant == grant_direct) else $error("grant %b differs from the serial grant %b", grant, grant_direct);
+      assert (lookup_grant == (grant & needs_tag)) else $error("lookup grant %b differs from the grant", lookup_grant);
+      for (int p = 0; p < 4; p++) begin
+        assert (queue_filled[p] == (queue_count[p] != 4'd0)) else $error("queue %0d filled flag wrong", p);
+        assert (queue_several[p] == (queue_count[p] >= 4'd2)) else $error("queue %0d several flag wrong", p);
+        assert (cand_entry[p] == (queue_filled[p] ? head_direct[p] : {top_addr[p], top_tag[p]}))
+          else $error("port %0d candidate register differs from the queue head", p);
+        assert (reuse_match[p] == (reuse_line[p] == cand_addr[p][35:2]))
+          else $error("port %0d reuse compare wrong", p);
+        assert (lead_match[p] == (lead_line[p] == cand_addr[p][35:2]))
+          else $error("port %0d lead compare wrong", p);
+      end
+    end
+  end
+`endif
 
   // ==========================================================================
   // Round trip of an uncontended hit

@@ -111,9 +111,14 @@ module cad_tags (
     end
   end
 
+  // A lookup and a write never meet, and a copy serves one lookup, so the
+  // address is an AND-OR of three sources with the late lookup in the last
+  // gate. With no access the address is free, because the enable is low.
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      macro_addr[c] = tag_busy ? (tagw_valid ? tagw_set : walk_set) : lookup_set[c];
+      macro_addr[c] = ({8{tag_busy}} & (tagw_valid ? tagw_set : walk_set))
+                    | ({8{issue_lookup[2 * c]}} & issue_addr[2 * c][9:2])
+                    | ({8{issue_lookup[2 * c + 1]}} & issue_addr[2 * c + 1][9:2]);
       for (int w = 0; w < 2; w++) begin
         macro_we[c][w] = (tagw_valid && tagw_way == 1'(w)) || walk_write;
         macro_ce[c][w] = macro_we[c][w] || lookup_any[c];
@@ -137,6 +142,10 @@ module cad_tags (
   // Sampled on the falling edge, once the reset of the rising edge has acted
   always @(negedge clk) begin
     assert (!(rst_n && tag_busy && (|issue_lookup))) else $error("lookup issued while the tag macros write");
+    for (int c = 0; c < 2; c++) begin
+      assert (!(rst_n && issue_lookup[2 * c] && issue_lookup[2 * c + 1]))
+        else $error("two lookups on tag copy %0d", c);
+    end
   end
 
   // ==========================================================================
@@ -197,10 +206,17 @@ module cad_tags (
     end
   end
 
+  // Where the tag matches, the entry's parity is known except for the parity
+  // bit itself, so the match checks that bit against the parity of the
+  // request's own tag, which is ready long before the macro output.
+  logic [3:0] tag_parity;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
+      tag_parity[p] = ^tag_addr[p][35:10];
       for (int w = 0; w < 2; w++) begin
-        way_match[p][w] = way_valid[p / 2][w]
+        way_match[p][w] = macro_rd[p / 2][w][26]
+                       && macro_rd[p / 2][w][27] != tag_parity[p]
                        && !way_owned[p / 2][w]
                        && macro_rd[p / 2][w][25:0] == tag_addr[p][35:10];
       end
@@ -255,6 +271,25 @@ module cad_tags (
   end
 
   assign hit_event = hit_valid & hit_hit & ~hit_replay;
+
+`ifndef SYNTHESIS
+  // Sampled on the falling edge, once the reset of the rising edge has acted
+  always @(negedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int w = 0; w < 2; w++) begin
+          assert (way_match[p][w] == (way_valid[p / 2][w] && !way_owned[p / 2][w]
+                                      && macro_rd[p / 2][w][25:0] == tag_addr[p][35:10]))
+            else $error("port %0d way %0d match differs from the checked entry", p, w);
+        end
+      end
+      for (int c = 0; c < 2; c++) begin
+        assert (!(|macro_ce[c]) || macro_addr[c] == (tag_busy ? (tagw_valid ? tagw_set : walk_set) : lookup_set[c]))
+          else $error("tag copy %0d address differs from its selected source", c);
+      end
+    end
+  end
+`endif
 
   // ==========================================================================
   // Miss candidates, one per copy

@@ -12,3 +12,4 @@ r10,5c74fdb,cad_top,synthesis,,,,,,6176.2,38791 cells (35821 logic) after the si
 r11,cd5ef14,both,scan shift,,,,,,,8 of 8 partition chains and 36 of 36 top chains pass on development netlists; a broken link fails chain 5 alone
 r12,0967936,cad_top,clock first form,,,,,,,trunk 308 ps at each partition pin at SS; own flops 566-705 ps before repair; gated branches not balanced
 r13,b6df0ea,both,mutants,,,,,,,cad_top control draw 13 to 16 of 20 (bar 14) and all modules 27 of 30; cad_port 28 of 30 and 19 of 20 unchanged; bench 12 of 12 in 26.4 s; recorded in r09 section 7
+r14,5e7a2a1,cad_top,request path timing,0.0990,0.0,,,,,placed trial at SS with ideal clocks: WNS -307 ps to +99 ps and 193 failing endpoints to 0; 38318 logic cells; bench 12 of 12 and 967

@@ -182,9 +182,15 @@ set_max_delay 1600 -ignore_clock_latency -from $apb_reset
 set_false_path -hold -from $apb_reset
 
 # Each lane reset passes straight to its partition, which synchronizes it.
-# The partition keeps all but 200 ps of the bound for itself, and its view
-# has no check on the pin, so the bound ends there.
+# The partition keeps all but 200 ps of the bound for itself. Its view
+# checks the pin against the lane clock, so each port carries its lane
+# clock at 0 ps, and the bound replaces that check.
 set lane_resets [get_ports p*_l*_rx_rst_n]
+foreach port {0 1 2 3} {
+    foreach lane {0 1 2 3} {
+        set_input_delay -clock p${port}_l${lane}_rx_clk 0 [get_ports p${port}_l${lane}_rx_rst_n]
+    }
+}
 set_max_delay 200 -ignore_clock_latency -from $lane_resets -to [get_pins u_port*/l*_rx_rst_n]
 # No hold check on an asynchronous input
 set_false_path -hold -from $lane_resets

@@ -57,7 +57,7 @@ if {$markers > 0} {
     write_db $out/7_eco_failed.odb
     error "the ECO route left $markers violations, listed in $reports/7_eco_drc.rpt"
 }
-filler_placement [get_lib_cells {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}]
+filler_placement $fill_cells
 global_connect
 check_supplies
 

@@ -7,7 +7,7 @@ source flow/lib/outputs.tcl
 
 load_stage 5_2_route
 
-filler_placement [get_lib_cells {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L}]
+filler_placement $fill_cells
 global_connect
 check_supplies
 

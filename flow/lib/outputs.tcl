@@ -2,6 +2,15 @@
 # outputs.tcl  Database, DEF, netlist and parasitics of a final stage
 # ============================================================================
 
+# Rows hold cells of all three flavours, and each implant needs fill of its
+# own, so fill and decap come in every flavour.
+set fill_cells {}
+foreach tag {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
+}
+
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 proc write_outputs {name} {
     global out kit_dir

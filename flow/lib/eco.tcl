@@ -37,6 +37,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+
+# Case analysis holds scan_en and scan_mode, so repair treats their nets as
+# constants and leaves thousands of loads on one driver. They are repaired
+# with the case analysis lifted, and it is set again for timing repair.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

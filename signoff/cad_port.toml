@@ -58,6 +58,12 @@ input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 3.5]

@@ -47,7 +47,10 @@ repair_design
 set_case_analysis 0 $test_ports
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# The routed database is timed with its own extraction, so hold is repaired
+# to zero here. A margin of 10 ps took the partition's repair from 659 to
+# 5,762 endpoints and past an hour on one thread.
+repair_timing -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental
 

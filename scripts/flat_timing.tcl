@@ -119,19 +119,54 @@ proc load_flat {script} {
     }
 }
 
-# A level read with a SPEF must have every driver annotated. The report
-# crashes OpenSTA unless the timing graph exists, so it comes after timing.
+# A level read with a SPEF must have every driver of a loaded net annotated.
+# Extraction leaves out nets that drive nothing (an unused QN, a spare tie),
+# so those are counted apart. The report crashes OpenSTA unless the timing
+# graph exists, so it comes after timing.
 proc check_annotation {script} {
     global no_spef
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> missing partial]} {
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> listed partial]} {
         cannot $script "parasitic annotation report not understood"
     }
-    puts "INFO $partial drivers partly annotated"
+    set missing 0
+    set unloaded 0
+    set section ""
+    foreach line [split $annotation "\n"] {
+        if {[regexp {^Found \d+ unannotated} $line]} {
+            set section unannotated
+            continue
+        }
+        if {[regexp {^Found} $line]} {
+            set section ""
+            continue
+        }
+        set name [string trim $line]
+        if {$section ne "unannotated" || $name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[llength [get_ports -quiet $name]]} {
+            set net [get_nets -quiet $name]
+        } else {
+            cannot $script "unannotated driver $name not found"
+        }
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {$loads} {
+            incr missing
+        } else {
+            incr unloaded
+        }
+    }
+    if {$missing + $unloaded != $listed} {
+        cannot $script "listed $listed unannotated drivers but read [expr {$missing + $unloaded}]"
+    }
+    puts "INFO $partial drivers partly annotated, $unloaded unannotated drivers with no load"
     if {$no_spef} {
-        puts "DEVELOPMENT $missing drivers without parasitics"
+        puts "DEVELOPMENT $missing drivers of loaded nets without parasitics"
     } else {
-        result "$script annotation" [expr {$missing == 0}] "$missing drivers without parasitics, none allowed"
+        result "$script annotation" [expr {$missing == 0}] "$missing drivers of loaded nets without parasitics, none allowed"
     }
 }
 

@@ -48,6 +48,9 @@ def main():
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / per_micron ** 2
+        # Fill and decap only take what the cells leave free
+        if master.isFiller() or master.getName().startswith(("FILLER", "DECAP")):
+            continue
         if master.isBlock():
             macros += area
         else:

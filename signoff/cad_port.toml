@@ -58,6 +58,14 @@ input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
+name      = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]",
+             "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+against   = "pin"
+
+[[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
 input_ns  = [0.0, 0.5]

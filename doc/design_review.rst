@@ -78,7 +78,7 @@ R15    high       A lane reset falls while the core runs. With an   Assertion an
 3. Status
 =========
 
-The state of each covering test at commit ``89f7135`` is listed in the
+The state of each covering test at commit ``0fd1765`` is listed in the
 following table. Figures name their run in ``runs/``.
 
 =====  ======================================================================
@@ -86,18 +86,22 @@ ID     State
 =====  ======================================================================
 R1     ``workload`` gives 967 full beats per 1,000 cycles and ``random`` passes
        with throttled ``tgt_ready`` (r05)
-R2     Rate measured at depth 12 (967, r05) and 24 (966, r07); at depth 8 the
-       ``random`` run fails with OVERFLOW and is open (r07)
+R2     Rate measured at depth 12 (967, r14), 8 (777) and 24 (965); every run
+       passes at all three depths after a bench clock fix (r09, r13)
 R3     The assertion stands in ``cad_req_xbar`` and held in every run (r05);
        the pipeline model passes
 R4     ``distances`` passes (r05)
 R5     ``fills`` passes (r05); the pipeline model passes
 R6     ``lanefault`` passes (r05)
-R7     Open: no scan shift simulation exists yet
+R7     ``make scan-top`` passes all 36 chains with zeros held in every reset
+       pipeline flop while the other chains carry a pattern (r11); on the
+       final netlists it is still to run
 R8     ``distances`` and the model tests pass (r05)
-R9     Open: no routed top yet
-R10    The floorplan check passes at both levels (r02, r04); the outline is
-       recomputed at RTL freeze
+R9     Open: the trunk is built on M6 and M7 with a double-width rule and
+       reaches the partition pins at 361 ps at SS before routing, and the
+       latest partition sink at 609 ps (r16)
+R10    At RTL freeze the south region is 124.5 um for a 111.564 x 112.590 um
+       partition, and the floorplan check passes at both levels (r15, r16)
 R11    ``resets`` and ``rst_min`` pass, with the AXI slave's reset check (r05)
 R12    ``random`` and ``distances`` pass (r05)
 R13    ``overflow`` and ``skew`` pass (r05); the drain limit at four blocks

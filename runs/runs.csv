@@ -13,3 +13,5 @@ r11,cd5ef14,both,scan shift,,,,,,,8 of 8 partition chains and 36 of 36 top chain
 r12,0967936,cad_top,clock first form,,,,,,,trunk 308 ps at each partition pin at SS; own flops 566-705 ps before repair; gated branches not balanced
 r13,b6df0ea,both,mutants,,,,,,,cad_top control draw 13 to 16 of 20 (bar 14) and all modules 27 of 30; cad_port 28 of 30 and 19 of 20 unchanged; bench 12 of 12 in 26.4 s; recorded in r09 section 7
 r14,5e7a2a1,cad_top,request path timing,0.0990,0.0,,,,,placed trial at SS with ideal clocks: WNS -307 ps to +99 ps and 193 failing endpoints to 0; 38318 logic cells; bench 12 of 12 and 967
+r15,5939a23,cad_port,routed and signed off before ECO,-0.0042,-0.0044,-0.0396,0,0,6388.1,detailed route 105 min at 8 threads with 0 violations; signoff 23 checks pass; slack clocks electrical sdc fail; power 26.5 mW; IR 0.46%; core_clk mean 208 ps at SS
+r16,646c7af,cad_top,clock trees,-0.2002,-1.7804,0.0094,,,,partition pins 361 ps; latest partition sink 609 ps; own flops 551-602 ps; 23 endpoints short; not routed

@@ -81,3 +81,7 @@ and repairs setup and hold at SS and FF together. Its first run, with a hold
 margin of 10 ps, found 5,762 endpoints and was stopped after an hour on one
 thread. The sign-off configuration now budgets the lane chains' pins against
 the pin.
+
+The shift simulation of the routed netlist (``make scan-port
+SCAN_PORT_NETLIST=build/cad_port/6_final.v``) passes all eight chains
+(613 x 4, 1,504 x 3 and 1,502 stages for 8,466 flops).

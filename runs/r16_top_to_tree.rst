@@ -50,6 +50,7 @@ the southwest corner of the die. One is ``u_miss.decide_match``.
 What was not checked
 ====================
 
-Global routing, detailed routing, the ECO round, the GDS and sign-off of the
-top were not reached. The functional-mode budgets of the scan pins at the
+Global routing of the top was stopped after 75 minutes on one thread in its
+repair on routed estimates, so detailed routing, the ECO round, the GDS and
+sign-off of the top were not reached. The functional-mode budgets of the scan pins at the
 top are the project's own and do not fit a chain that crosses the die.

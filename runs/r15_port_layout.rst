@@ -79,8 +79,13 @@ of spread, 243 ps of buffer data) and at FF, and utilization is 57.2%.
 The ECO stage buffers the test enable nets with their case analysis lifted
 and repairs setup and hold at SS and FF together. Its first run, with a hold
 margin of 10 ps, found 5,762 endpoints and was stopped after an hour on one
-thread. The sign-off configuration now budgets the lane chains' pins against
-the pin.
+thread. With a margin of 0 it inserted 405 buffers on the test enable nets
+and 865 hold buffers for 666 endpoints in a few minutes, but its detailed
+routing stopped after 50 minutes with DRT-1231 (``u_rob.return_data[58]``
+has no pin access point), so there is no ECO'd layout yet and no sign-off
+run of one. The known remedy is to destroy the wires of the nets at such
+pins as well and route again. The sign-off configuration now budgets the
+lane chains' pins against the pin.
 
 The shift simulation of the routed netlist (``make scan-port
 SCAN_PORT_NETLIST=build/cad_port/6_final.v``) passes all eight chains

@@ -53,7 +53,9 @@ Sign-off on the routed database
 ===============================
 
 ``signoff run`` on the routed and filled database before its ECO round
-(``6_final``) took 14 minutes and passed 23 checks. Lock, design, bench,
+(``6_final``) took 14 minutes and passed 23 checks. It ran with a copy of
+``signoff/cad_port.toml`` whose ``files.odb`` and ``files.gds`` name
+``6_final``, because the configuration names the ECO's ``7_final``. Lock, design, bench,
 coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
 placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics,
 constrained and exceptions pass. It failed these:

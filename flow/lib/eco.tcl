@@ -62,6 +62,65 @@ foreach net [signal_nets $block] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# Sign-off read up to 88 ps of slew at TT on 12 clock pins of the partition,
+# over its 60 ps (run r17). Each fake register file's clock pin loads 25 fF,
+# and two of them hung on tree nets, where they slowed every load of the
+# net; and a leaf net reached six flops 26 um from its buffer. A register
+# clock pin whose slew at the slow corner is over the target gets a clock
+# buffer: one beside each memory's pins first, and then, timed again, one at
+# the centre of each net's remaining slow flop pins. Timing repair below
+# takes up the latency that the buffers add.
+proc slow_clock_pins {target} {
+    set pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $target} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend pins [[$iterm getNet] getName] $pin
+        }
+    }
+    return $pins
+}
+
+proc clock_pin_buffer {master pins} {
+    set xs 0
+    set ys 0
+    foreach pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set unit [[ord::get_db_block] getDbUnitsPerMicron]
+    set count [llength $pins]
+    insert_buffer -buffer_cell $master -load_pins $pins \
+        -buffer_name eco_clock_buffer -net_name eco_clock_net \
+        -location [list [expr {$xs / $count / $unit}] [expr {$ys / $count / $unit}]]
+}
+
+proc repair_clock_pin_slew {target memory_master flop_master} {
+    set added 0
+    dict for {net pins} [slow_clock_pins $target] {
+        set memories [dict create]
+        foreach pin $pins {
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            if {[[$inst getMaster] isBlock]} {
+                dict lappend memories [$inst getName] $pin
+            }
+        }
+        dict for {memory memory_pins} $memories {
+            clock_pin_buffer $memory_master $memory_pins
+            incr added
+        }
+    }
+    dict for {net pins} [slow_clock_pins $target] {
+        clock_pin_buffer $flop_master $pins
+        incr added
+    }
+    return $added
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Only new and resized cells move, because every other instance is locked
@@ -97,18 +156,25 @@ foreach name $tie_masters {
 # Case analysis holds scan_en and scan_mode, so repair treats their nets as
 # constants and leaves thousands of loads on one driver. They are repaired
 # with the case analysis lifted, and it is set again for timing repair.
+# Sign-off's extraction read up to 0.332 ns of data slew where the flow's
+# read under 0.32 ns (run r17), so slew and capacitance are repaired with a
+# margin of 10%.
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 $test_ports
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+flow_figure eco_clock_pin_buffers \
+    [repair_clock_pin_slew 50.0 BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin
-# The routed database is timed with its own extraction, so hold is repaired
-# to a small margin only: 3 ps in the partition, whose hold reads a few ps
-# worse inside the top than alone, and none at the top. A margin of 10 ps
-# took the partition's repair from 659 to 5,762 endpoints and past an hour
-# on one thread.
-set eco_hold_margin [dict get {cad_port 3.0 cad_top 0.0} $design]
+# The routed database is timed with its own extraction. With a margin of
+# 3 ps, sign-off's extraction still read -0.18 ps on two partition scan
+# inputs (run r17), so the partition keeps 4 ps. Hold inside a partition
+# reads a few ps worse in flat timing of the whole die than alone, but a
+# margin of 6 ps took 3,100 hold buffers, 10% more wire at legalization,
+# and an incremental global route that had not ended after 45 minutes
+# (run r18). The top keeps none.
+set eco_hold_margin [dict get {cad_port 4.0 cad_top 0.0} $design]
 repair_timing -hold -hold_margin $eco_hold_margin
 # Resized cells are legalized with the new ones, because a locked cell that
 # grew in place overlapped a new neighbour (run r17). Buffers that repair

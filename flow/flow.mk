@@ -236,9 +236,26 @@ place-top: $(TOP_DIR)/3_place.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_2_route.odb
-# The top is signed off at its routed stage in this pass: its ECO round
-# (eco-top) waits for a pass with time for it.
-TOP_FINAL_STAGE = 6_final
+
+# The top's clock script names each of its buffers' output nets after the
+# buffer, and neither Yosys nor Verilator reads a netlist where a wire and a
+# cell share a name. Such nets of the routed top are renamed, which changes
+# no shape, and the stage writes its own database, netlist, SPEF and GDS.
+$(TOP_DIR)/6_1_names.odb: $(TOP_DIR)/6_final.odb FORCE
+	@$(STAGE) --stamp $(TOP_DIR)/stamps/6_1_names --log $(TOP_DIR)/logs/6_1_names.log \
+	  --inputs $< $(FLOW_LIB) flow/lib/net_names.tcl flow/lib/outputs.tcl $(TOP_SETUP) \
+	  --outputs $@ $(TOP_DIR)/6_1_names.def $(TOP_DIR)/6_1_names.v $(TOP_DIR)/6_1_names.spef $(STAGE_ENV) -- \
+	  env BLOCK=cad_top BLOCK_VIEWS=$(EARLY_ROOT) $(RUN_OR) flow/lib/net_names.tcl
+
+$(TOP_DIR)/6_1_names.gds: $(TOP_DIR)/6_1_names.odb $(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds FORCE
+	@$(STAGE) --stamp $(TOP_DIR)/stamps/6_1_names_gds --log $(TOP_DIR)/logs/6_1_names_gds.log \
+	  --inputs $(TOP_DIR)/6_1_names.def flow/lib/gds.sh $(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds \
+	  --outputs $@ $(STAGE_ENV) -- \
+	  flow/lib/gds.sh cad_top $(TOP_DIR) 6_1_names $(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds
+
+# The top is signed off at its routed stage, with its nets renamed, in this
+# pass: its ECO round (eco-top) waits for a pass with time for it.
+TOP_FINAL_STAGE = 6_1_names
 final-top: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds
 eco-top: $(TOP_DIR)/7_final.gds
 

@@ -10,7 +10,7 @@ OWN_BAD_DIR  = build/scripts/bad
 OWN_BAD_CASE = tests/cases/scripts_bad
 
 PORT_FINAL ?= build/cad_port/7_final.odb
-TOP_FINAL  ?= build/cad_top/6_final.odb
+TOP_FINAL  ?= build/cad_top/6_1_names.odb
 
 .PHONY: own-scripts own-flat-timing own-clock-tree own-gray-spread own-slvt-share own-utilization \
         own-channels own-scripts-dev own-scripts-dev-inputs own-scripts-bad own-scripts-bad-inputs

@@ -8,11 +8,12 @@ design  = "designs/cad_top.json"
 patience = 4
 
 [files]
-# The top is signed off at its routed stage in this pass; its ECO round
-# (make eco-top, 7_final) is not run yet.
+# The top is signed off at its routed stage, with the nets that shared a
+# cell's name renamed (6_1_names), in this pass; its ECO round (make eco-top,
+# 7_final) is not run yet.
 synth = "build/cad_top/1_synth.v"
-odb   = "build/cad_top/6_final.odb"
-gds   = "build/cad_top/6_final.gds"
+odb   = "build/cad_top/6_1_names.odb"
+gds   = "build/cad_top/6_1_names.gds"
 
 # ---- macros ----
 # The partition, hardened once and placed four times; views come from its own run

@@ -1,16 +1,31 @@
 name,figure,value
 cad_port,bench_cycles,3000
 cad_port,bench_hit_beats_per_kcycle,967
-cad_port,cell_area_um2,6637.49
+cad_port,cell_area_um2,6668
 cad_port,core_area_um2,12081.5
 cad_port,die_area_um2,12561
 cad_port,excepted_endpoints,640
 cad_port,exceptions,18
-cad_port,hold_slack_ns,-0.000183
+cad_port,hold_slack_ns,-0.001947
 cad_port,max_delays_ns,2.4
 cad_port,period_ns,1
-cad_port,power_mw,26.5836
-cad_port,setup_slack_ns,0.003076
+cad_port,power_mw,26.5855
+cad_port,setup_slack_ns,0.003056
 cad_port,synth_cells,36410
 cad_port,timed_endpoints,34770
-cad_port,wire_length_um,277647
+cad_port,wire_length_um,279174
+cad_top,bench_cycles,3000
+cad_top,bench_hit_beats_per_kcycle,967
+cad_top,cell_area_um2,8952.09
+cad_top,core_area_um2,112753
+cad_top,die_area_um2,114401
+cad_top,excepted_endpoints,226
+cad_top,exceptions,20
+cad_top,hold_slack_ns,-0.403692
+cad_top,max_delays_ns,1.8
+cad_top,period_ns,1
+cad_top,power_mw,223.639
+cad_top,setup_slack_ns,-0.190213
+cad_top,synth_cells,41888
+cad_top,timed_endpoints,53594
+cad_top,wire_length_um,831457

@@ -64,3 +64,69 @@ name      = ["scan_in", "scan_out"]
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# ---- crossings ----
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_q", "u_regs.ack_q"]
+reason = "the APB request and the core acknowledge of the register handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_addr", "u_regs.hold_write", "u_regs.hold_wdata"]
+to     = ["u_regs.access_addr", "u_regs.access_write", "u_regs.access_wdata"]
+reason = "the APB side holds the access until it is acknowledged, and the core side takes it only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.answer_rdata", "u_regs.answer_error"]
+to     = ["u_regs.apb_prdata", "u_regs.apb_pslverr"]
+reason = "the core side holds the answer with its acknowledge, and the APB side takes it only when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n"]
+to     = ["u_clk_rst.u_apb_rst_sync.stage1_q", "u_clk_rst.u_apb_rst_sync.stage2_q",
+          "u_clk_rst.u_apb_core_rst_sync.stage1_q"]
+reason = "the APB reset asserts the APB-side and the core-side reset synchronizers asynchronously and is released through their stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clk_rst.u_core_rst_sync.stage1_q", "u_clk_rst.u_core_rst_sync.stage2_q",
+          "u_clk_rst.g_pipe[*].stage_q"]
+reason = "the core reset asserts its synchronizer and the reset pipeline to each partition asynchronously, and is released through their stages"
+
+[[crossing]]
+scheme = "other"
+from   = ["p*_l*_rx_rst_n"]
+to     = ["u_port*.l*_rx_rst_n"]
+reason = "each lane reset goes straight to its partition, which synchronizes it in the lane's rx-side reset synchronizer; that crossing is checked in the partition's own run"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_clk_rst.g_pipe[*].stage_q"]
+to     = ["u_port*.core_rst_n"]
+reason = "the pipelined core reset enters each partition, which asserts its lane-side reset synchronizers with it asynchronously; that crossing is checked in the partition's own run"
+
+# ---- structure ----
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]",
+          "axi_araddr[5]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is an INCR burst of four 16-byte beats at a 64-byte aligned address (Bolsover-CAD Interface Specification, section 1.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB address bits 1:0 are ignored (Bolsover-CAD Interface Specification, section 1.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast"]
+reason = "the miss table counts the four beats of each burst itself; RLAST is compared with that count only by a simulation assertion"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]"]
+reason = "the master issues no exclusive access, so a compliant slave never answers EXOKAY; bit 1 alone tells OKAY from SLVERR and DECERR"

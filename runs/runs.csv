@@ -18,3 +18,6 @@ r16,646c7af,cad_top,clock trees,-0.2002,-1.7804,0.0094,,,,partition pins 361 ps;
 r17,17ffac9,cad_port,ECO round and sign-off,0.0031,0.0,-0.0002,,0,6637.5,405 test-net 208 tie and 1535 hold buffers; 20532 nets routed again in 71 min to 0 violations; signoff OPEN with 24 checks passed; hold -0.18 ps at FF on 2 endpoints; data slew 0.332 ns on 18 pins; clock pin slew 88.3 ps at TT on 12 pins; Gray bits 162 ps spread 23 ps buffer data 254 ps; utilization 59.3%; 8 chains shift
 r17,e45082e,cad_top,global route,-0.1995,-2.3742,0.0082,0,,,clock layers M4-M7 and adjustment 0.15 on early partition views; 0 overflow; 988 hold buffers; failing endpoints are the scan pins' functional budgets; trunk guides on M4 and M5
 r17,e45082e,cad_top,detailed route,,,,,2,,64 passes in 3 h 48 min; 31224 violations after the first and 2 from the 25th on; both M4 spacing where the stacked tag memories meet; no routed top
+r18,2c1af66,cad_top,detailed route,-0.2185,-3.6034,0.0004,0,0,,tag memories 1.08 um apart; global route 13.5 min with repair on early views; detailed route 2 h 19 min at 8 threads to 0 violations; 651 nets renamed at commit 38fa85b so that no wire shares a cell's name
+r18,72dccc7,cad_port,third ECO round and sign-off,0.0031,0.0,-0.0019,,0,6668.0,456 slew and test-net buffers; 4 clock pin buffers; 1753 hold buffers at 4 ps; 21411 nets routed again in 82 min to 0 violations; signoff OPEN with 24 checks passed; clock pin slew passes; port skew 56.1 ps; hold -1.9 ps at FF on 4 endpoints; slew 0.342 ns on 1 pin; Gray bits 161 ps spread 23 ps buffer data 259 ps; utilization 59.6%; 8 chains shift
+r18,38fa85b,cad_top,sign-off at 6_1_names,-0.1902,,-0.4037,,12,8952.1,signoff FAIL with 19 checks passed and then OPEN with 22 once the allowed constants and the crossings were listed at 61b9e1a; power 223.6 mW; IR 6.06%; hold at FF -84.7 ps on 6171 endpoints with no ECO round; flat timing and own clock tree run; core_clk 754.5 ps insertion and 178.8 ps skew at SS; all chains of both levels shift

@@ -123,8 +123,12 @@ its pending row, which is now removed. Cell area 8,952 um2 at 64.0%,
 =====================================  =======================================
 Check, item                            Figure
 =====================================  =======================================
-slack, setup func SS                   -86.4 ps, 235 of 26,657 endpoints
-                                       (scan pins' functional budgets)
+slack, setup func SS                   -86.4 ps, 235 of 26,657 endpoints:
+                                       2 scan inputs (-86.4 ps), 14 bank
+                                       write-data pins (-58.6 ps), 157
+                                       from the miss table into the
+                                       request crossbar and 62 more
+                                       (-54.4 ps at most)
 slack, output setup func SS            -190.2 ps at ``scan_out[31]``
 slack, hold func SS, TT, FF            -44.3, -58.5, -84.7 ps; 603, 3,538
                                        and 6,171 endpoints

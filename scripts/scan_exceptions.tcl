@@ -7,6 +7,9 @@ source flow/lib/kit.tcl
 set top_netlist  [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/cad_top/7_final.v"}]
 set port_netlist [expr {[info exists ::env(PORT_NETLIST)] ? $::env(PORT_NETLIST) : "build/cad_port/7_final.v"}]
 set shift_sdc    [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/cad_top/shift.sdc"}]
+# The partition alone is proved with DESIGN=cad_port, no top netlist and its
+# own shift constraints.
+set design       [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "cad_top"}]
 set failed 0
 
 # ----------------------------------------------------------------------------
@@ -171,7 +174,7 @@ if {[catch {
         }
         read_verilog $netlist
     }
-    link_design cad_top
+    link_design $design
 } message]} {
     cannot "design not read: $message"
 }
@@ -182,7 +185,7 @@ set scan_in_ports  [get_ports -quiet scan_in*]
 set scan_out_ports [get_ports -quiet scan_out*]
 set scan_en_port   [get_ports -quiet scan_en]
 if {![llength $scan_flops] || ![llength $scan_in_ports] || ![llength $scan_out_ports] || ![llength $scan_en_port]} {
-    cannot "no scan flops or scan ports in cad_top"
+    cannot "no scan flops or scan ports in $design"
 }
 puts "INFO [llength $scan_flops] scan flops, [llength $muxed_flops] flops with a scan mux, [llength $scan_in_ports] chains"
 

@@ -70,11 +70,14 @@ own-port-buffers: OWN_LOG = $(OWN_DIR)/
 own-port-buffers:
 	@failed=0; $(call own_run,port_buffers,$(OWN_PYTHON) scripts/port_buffers.py $(TOP_FINAL) $(PORT_FINAL)); exit $$failed
 
-# The final netlists of both levels, read flat with the shift constraints
+# The final netlists of both levels, read flat with the top's shift
+# constraints, and the partition's netlist alone with its own
 own-scan-exceptions: OWN_LOG = $(OWN_DIR)/
 own-scan-exceptions: flow-libs
 	@failed=0; $(call own_run,scan_exceptions,env TOP_NETLIST=$(TOP_NETLIST) PORT_NETLIST=$(PORT_NETLIST) \
-	  $(OWN_STA) scripts/scan_exceptions.tcl); exit $$failed
+	  $(OWN_STA) scripts/scan_exceptions.tcl); \
+	$(call own_run,scan_exceptions_port,env DESIGN=cad_port TOP_NETLIST= PORT_NETLIST=$(PORT_NETLIST) \
+	  SHIFT_SDC=constraints/cad_port/shift.sdc $(OWN_STA) scripts/scan_exceptions.tcl); exit $$failed
 
 # ----------------------------------------------------------------------------
 # Development inputs, before routing

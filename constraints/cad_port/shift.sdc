@@ -57,3 +57,35 @@ set_input_delay  {*}$shift_outside -max 3500 $shift_inputs
 set_input_delay  {*}$shift_outside -min    0 $shift_inputs
 set_output_delay {*}$shift_outside -max 3500 $shift_outputs
 set_output_delay {*}$shift_outside -min    0 $shift_outputs
+
+# ----------------------------------------------------------------------------
+# Lane crossings
+# ----------------------------------------------------------------------------
+# In shift every SDFH samples SI, so the functional D input of each flop
+# that captures a lane crossing in the core carries nothing. The lane flops
+# take scan_clk through the lane clock muxes and trees, the core flops
+# through the core_clk tree, so the two sides' insertion delays differ, and
+# the hold check on these D pins is removed from the lane side. Setup keeps
+# the whole scan period. make own-scan-exceptions proves that every pin
+# below is the D pin of an SDFH whose SE is scan_en. The lane side's read
+# pointer synchronizers are left out, because their D pins carry the scan
+# mux. The top's shift constraints give the same crossings the same
+# exception when the partitions are read flat.
+set write_pointer [get_cells {u_lane*.write_gray_q* u_lane*.write_bin_q*}]
+set write_gray_sync [get_pins u_lane*.u_write_gray_sync.stage1_q*/D]
+set_false_path -hold -from $write_pointer -to $write_gray_sync
+
+set buffer_entries [get_cells u_lane*.buffer_q*]
+set read_capture [get_pins u_lane*.read_data_q*/D]
+# Buffer data through the read mux, as above
+set_false_path -hold -from $buffer_entries -to $read_capture
+
+set overflow_toggle [get_cells u_lane*.overflow_toggle_q*]
+set overflow_sync [get_pins u_lane*.u_overflow_sync.stage1_q*/D]
+# Overflow toggle, as above
+set_false_path -hold -from $overflow_toggle -to $overflow_sync
+
+set lane_reset_out [get_cells u_lane*.u_rx_reset_sync.stage2_q*]
+set lane_reset_sync [get_pins u_lane*.u_lane_reset_sync.stage1_q*/D]
+# Synchronized lane reset into the core side, as above
+set_false_path -hold -from $lane_reset_out -to $lane_reset_sync

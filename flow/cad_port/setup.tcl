@@ -68,7 +68,18 @@ set setup_margin       0.0
 # Hold is repaired at the slow and fast corners together on estimates. With
 # a margin of 10 ps that took 7,728 buffers in the partition, and global
 # routing was still removing overflow after 22 extra iterations; with none
-# it took 1,854. The ECO round on the extraction keeps a margin of its own.
+# it took 1,854. Global routing and the ECO round keep a margin of their own.
 set hold_margin        0.0
+# From global routing on, hold is repaired with a margin. The global-route
+# stage repaired at none in run r19, the routed extraction then read down
+# to -6.0 ps, and the ECO round took 1,040 hold buffers at its 4 ps margin,
+# which with their neighbours routed 18,731 nets again for over two hours
+# and stopped on a pin without access point. With the margin at the global
+# route, the buffers are placed before detailed routing. Sign-off's
+# extraction read -0.18 ps on two scan inputs at a routed margin of 3 ps
+# (run r17); hold inside a partition reads a few ps worse in flat timing of
+# the whole die than alone; and 6 ps took 3,100 hold buffers in the ECO
+# round (run r18). The partition keeps 4 ps.
+set routed_hold_margin 4.0
 set sdc_func           constraints/cad_port/func.sdc
 set sdc_shift          constraints/cad_port/shift.sdc

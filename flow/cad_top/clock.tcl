@@ -11,16 +11,6 @@ load_stage_corners 3_place {SS FF}
 read_checked_sdc $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Case analysis holds scan_en and scan_mode, so placement repair treated
-# their nets as constants and left 11,600 loads on one driver, with slews of
-# microseconds. They are buffered with the case analysis lifted.
-set test_ports [get_ports {scan_en scan_mode}]
-unset_case_analysis $test_ports
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 $test_ports
-detailed_placement
-
 # The estimate takes this layer for every clock net that drives no register.
 # It is the trunk's layer at minimum width, so the trunk estimate is slow.
 set_wire_rc -clock -layer $trunk_wire_layer

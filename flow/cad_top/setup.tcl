@@ -90,7 +90,11 @@ set setup_margin       0.0
 # Hold is repaired at the slow and fast corners together on estimates. With
 # a margin of 10 ps that took 7,728 buffers in the partition, and global
 # routing was still removing overflow after 22 extra iterations; with none
-# it took 1,854. The ECO round on the extraction keeps a margin of its own.
+# it took 1,854. Global routing and the ECO round keep a margin of their own.
 set hold_margin        0.0
+# From global routing on, hold is repaired with a margin, so that hold
+# buffers are placed before detailed routing. The top keeps 2 ps against
+# the difference between the flow's extraction and sign-off's.
+set routed_hold_margin 2.0
 set sdc_func           constraints/cad_top/func.sdc
 set sdc_shift          constraints/cad_top/shift.sdc

@@ -179,16 +179,9 @@ repair_design -slew_margin 10 -cap_margin 10
 flow_figure eco_clock_pin_buffers \
     [repair_clock_pin_slew 50.0 BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin
-# The routed database is timed with its own extraction. With a margin of
-# 3 ps, sign-off's extraction still read -0.18 ps on two partition scan
-# inputs (run r17), so the partition keeps 4 ps. Hold inside a partition
-# reads a few ps worse in flat timing of the whole die than alone, but a
-# margin of 6 ps took 3,100 hold buffers, 10% more wire at legalization,
-# and an incremental global route that had not ended after 45 minutes
-# (run r18). The top keeps 2 ps against the difference between the flow's
-# extraction and sign-off's.
-set eco_hold_margin [dict get {cad_port 4.0 cad_top 2.0} $design]
-repair_timing -hold -hold_margin $eco_hold_margin
+# The routed database is timed with its own extraction, at the margin that
+# setup.tcl gives each level (routed_hold_margin).
+repair_timing -hold -hold_margin $routed_hold_margin
 # Resized cells are legalized with the new ones, because a locked cell that
 # grew in place overlapped a new neighbour (run r17). Buffers that repair
 # removed are gone from the block, so the loops run over what is left.

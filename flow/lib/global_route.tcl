@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization [expr {100 * $utilization_max}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_eco.rpt
 

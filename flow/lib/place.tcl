@@ -14,6 +14,17 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 buffer_ports
 repair_design
+
+# Case analysis holds scan_en and scan_mode, so repair treats their nets as
+# constants and leaves thousands of loads on one driver: the top's scan_en
+# had 11,600 loads with slews of microseconds, and the partition's 8,579
+# loads at 10.7 ns waited for the routed ECO round, which buffered them with
+# 450 cells and routed 18,731 nets again (run r19). They are buffered here
+# with the case analysis lifted, and it is set again for timing repair.
+set test_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $test_ports
+repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 estimate_parasitics -placement
 report_setup_figures design

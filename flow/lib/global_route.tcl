@@ -14,7 +14,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+dict for {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
 

@@ -294,6 +294,58 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+# A memory's own leaf hangs on the parent of its nearest flop's leaf, above
+# the branch delay buffers. Bank 0's pin came 33 ps before the flops around
+# it at global route, and it captured the worst setup path (-27.2 ps from
+# the miss FIFO, run r19). A memory pin that is early against its region's
+# mean gets delay buffers ahead of its leaf.
+proc delay_ahead {inst master name} {
+    lassign [$inst getLocation] x y
+    set input [$inst findITerm A]
+    set previous [$input getNet]
+    $input disconnect
+    $input connect [add_clock_buffer $name $master $x $y $previous]
+}
+set memory_regions {}
+foreach {iterm partner} $memory_partners {
+    set box [$iterm getBBox]
+    set region 0
+    foreach bound $bounds {
+        if {([$box xMin] + [$box xMax]) / 2 >= $bound} {
+            incr region
+        }
+    }
+    set leaf ""
+    foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+            set leaf [$driver getInst]
+        }
+    }
+    lappend memory_regions [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $region $leaf]
+}
+set memory_delays 0
+for {set round 0} {$round < $delay_buffers_max} {incr round} {
+    set means [lmap flops $region_flops {lindex [arrival_spread $flops] 2}]
+    set changed 0
+    foreach entry $memory_regions {
+        lassign $entry pin region leaf
+        if {$leaf eq "" || ![string match core_clk_memory_* [$leaf getName]]} continue
+        if {[lindex $means $region] - [clock_arrival $pin] > $step / 2} {
+            incr memory_delays
+            delay_ahead $leaf $delay_buffer core_clk_memory_delay_$memory_delays
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+flow_figure memory_delay_buffers $memory_delays
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Region latency
 # ----------------------------------------------------------------------------
 # Each region's flops must see the clock when the partitions' flops do, which
@@ -303,13 +355,6 @@ estimate_parasitics -placement
 set port_pins {}
 foreach port $ports {
     lappend port_pins $port/core_clk
-}
-proc delay_ahead {inst master name} {
-    lassign [$inst getLocation] x y
-    set input [$inst findITerm A]
-    set previous [$input getNet]
-    $input disconnect
-    $input connect [add_clock_buffer $name $master $x $y $previous]
 }
 set region_delays 0
 set leaf_delays 0

@@ -356,12 +356,18 @@ set port_pins {}
 foreach port $ports {
     lappend port_pins $port/core_clk
 }
+# The target is fixed before the first buffer. Raised after each round, it
+# let the partitions and the regions overtake each other by a whole buffer
+# in turn, and twelve rounds put 30 region and 20 leaf delay buffers in and
+# the latest partition sink at 667.7 ps (first attempt of run r21).
+set partition_mean [expr {[lindex [arrival_spread $port_pins] 2] + $partition_latency}]
+set means [lmap flops $region_flops {lindex [arrival_spread $flops] 2}]
+set target [tcl::mathfunc::max $partition_mean {*}$means]
+flow_figure latency_target_ps [format "%.1f (partitions %.1f, regions %s)" $target $partition_mean \
+    [join [lmap mean $means {format %.1f $mean}] " "]]
 set region_delays 0
 set leaf_delays 0
 for {set round 0} {$round < $delay_buffers_max} {incr round} {
-    set partition_mean [expr {[lindex [arrival_spread $port_pins] 2] + $partition_latency}]
-    set means [lmap flops $region_flops {lindex [arrival_spread $flops] 2}]
-    set target [tcl::mathfunc::max $partition_mean {*}$means]
     set changed 0
     foreach mean $means index {0 1 2 3} {
         if {$target - $mean > $step / 2} {
@@ -379,6 +385,8 @@ for {set round 0} {$round < $delay_buffers_max} {incr round} {
     }
     if {!$changed} break
     estimate_parasitics -placement
+    set partition_mean [expr {[lindex [arrival_spread $port_pins] 2] + $partition_latency}]
+    set means [lmap flops $region_flops {lindex [arrival_spread $flops] 2}]
 }
 flow_figure region_delay_buffers $region_delays
 flow_figure leaf_delay_buffers $leaf_delays

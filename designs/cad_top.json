@@ -232,6 +232,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=distances",
+      "+test=distances +stall_lone_word",
       "+test=errors",
       "+test=lanefault",
       "+test=skew",

@@ -204,7 +204,9 @@ ROB, ``ROB_DEPTH`` entries                  0 guaranteed    One 8-byte copy reco
 Total                                       272             21.8 ns of input at 12.5 bytes per ns
 ==========================================  ==============  =================================================
 
-The table is the capacity of the storage. The rate at which a backlog drains
+The table is the capacity of the storage. The window takes a full beat only
+while it holds 16 bytes or less, so after an 8-byte beat it can stop at 24
+bytes, and the total is then 264 bytes. The rate at which a backlog drains
 again is lower, because a beat of 16 bytes leaves against 12.5 bytes of
 input. At a skew of 4 blocks on a stream of data blocks alone, a stall of
 about 7 ns was the longest without overflow in the unit tests of the lanes
@@ -214,7 +216,8 @@ storage.
 
 Idle rows, marker rows and frame start rows carry no data, and the deskew
 removes them at once whatever the parser does, provided that no more than 10
-words of data lie between the point of the stall and the idles. A sender that
+words of data, or 9 when a frame starts among them, lie between the point of
+the stall and the idles. A sender that
 can stall the port must therefore pace its stream as follows:
 
 * Behind every copy record that may miss the cache, it sends idle rows
@@ -261,8 +264,10 @@ popped only when the 8-word queue can take four more words after the row in
 flight, so no word is dropped whatever the parser does. Markers and idles are
 removed, frame start blocks become a start flag on the next word, and the
 64-bit words are packed into 128-bit beats for the parser. A beat carries
-8 bytes when no second word is waiting or the second word opens a frame. A
-lane fault is passed on as an abort beat, which carries no data and is
+8 bytes when no second word is waiting or the second word opens a frame. An
+8-byte beat that waits for the parser takes the next word into its upper
+half, unless that word opens a frame, so the deskew holds 10 words while
+the parser is stopped. A lane fault is passed on as an abort beat, which carries no data and is
 consumed like any other beat.
 
 3.3 Parser

@@ -346,6 +346,7 @@ module cad_deskew
   logic [63:0]           second_data;
   logic                  full_beat;
   logic                  beat_load;
+  logic                  upper_fill;
   logic                  beat_valid_q;
   logic [127:0]          beat_data_q;
   logic                  beat_half_q;
@@ -365,7 +366,13 @@ module cad_deskew
   // Two words form a full beat unless the second one opens a frame
   assign full_beat = have_second & ~first_abort & ~second_abort & ~second_start;
   assign beat_load = ~beat_valid_q | beat_ready;
-  assign pop_count = (beat_load & have_first) ? (full_beat ? 2'd2 : 2'd1) : 2'd0;
+
+  // A stalled 8-byte beat takes the next word into its upper half unless that
+  // word opens a frame. Without this the deskew holds 72 bytes, not 80, while
+  // the parser waits.
+  assign upper_fill = ~beat_load & beat_half_q & have_first & ~first_abort & ~first_start;
+
+  assign pop_count = (beat_load & have_first) ? (full_beat ? 2'd2 : 2'd1) : {1'b0, upper_fill};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -378,12 +385,16 @@ module cad_deskew
       beat_half_q  <= ~first_abort & ~full_beat;
       beat_start_q <= ~first_abort & first_start;
       beat_abort_q <= first_abort;
+    end else if (upper_fill) begin
+      beat_half_q  <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_load) begin
       beat_data_q <= {full_beat ? second_data : 64'd0, first_data};
+    end else if (upper_fill) begin
+      beat_data_q[127:64] <= first_data;
     end
   end
 

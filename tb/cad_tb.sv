@@ -898,11 +898,15 @@ module cad_tb;
 
   // A stalled output stops the parser with a long run in its job register,
   // three short runs behind it and 32 bytes each in its window and skid
-  // buffer. Nine more words of data must then fit into the deskew, so that
-  // the idle rows after them are removed and no lane overflows, however long
-  // the stall lasts. Each part starts a row, so the deskew forms full beats.
+  // buffer. The ten words of data after that point, the end record among
+  // them, must then fit into the deskew, so that the idle rows after them
+  // are removed and no lane overflows, however long the stall lasts. Each
+  // part starts a row, so the deskew forms full beats.
   // With +stall_lone_word the frame start shares its row with the first
-  // words, and the stall leaves one word alone in the deskew beat register.
+  // words, and the stall leaves one word alone in the deskew beat register,
+  // which must take the next word into its upper half. The parser's window
+  // then stops at 24 bytes, one word earlier, so the second part is one
+  // word shorter to stay within the ten words.
   task automatic stall_with_idles(input int port);
     int length;
     int waited;
@@ -920,8 +924,13 @@ module cad_tb;
     direct_row_end(port);
     direct_idles(port, 40);
 
-    repeat (4) direct_add(port, 16);
-    direct_add(port, 3);
+    if ($test$plusargs("stall_lone_word")) begin
+      repeat (3) direct_add(port, 16);
+      direct_add(port, 12);
+    end else begin
+      repeat (4) direct_add(port, 16);
+      direct_add(port, 3);
+    end
     direct_flush(port);
     direct_row_end(port);
     direct_idles(port, 160);

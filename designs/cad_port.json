@@ -103,7 +103,6 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=distances",
-      "+test=distances +stall_lone_word",
       "+test=errors",
       "+test=lanefault",
       "+test=skew",

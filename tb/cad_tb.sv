@@ -902,18 +902,20 @@ module cad_tb;
   // them, must then fit into the deskew, so that the idle rows after them
   // are removed and no lane overflows, however long the stall lasts. Each
   // part starts a row, so the deskew forms full beats.
-  // With +stall_lone_word the frame start shares its row with the first
-  // words, and the stall leaves one word alone in the deskew beat register,
-  // which must take the next word into its upper half. The parser's window
-  // then stops at 24 bytes, one word earlier, so the second part is one
-  // word shorter to stay within the ten words.
+  // On ports 1 and 3 the frame start shares its row with the first words,
+  // and the stall leaves one word alone in the deskew beat register, which
+  // must take the next word into its upper half. The parser's window then
+  // stops at 24 bytes, one word earlier, so the second part is one word
+  // shorter to stay within the ten words.
   task automatic stall_with_idles(input int port);
     int length;
     int waited;
+    bit lone_word;
 
+    lone_word = port % 2 == 1;
     ready_low[port] = 1;
     direct_blocks[port].push_back(BLOCK_START);
-    if (!$test$plusargs("stall_lone_word")) begin
+    if (!lone_word) begin
       direct_row_end(port);
     end
     direct_run(port, 8'(random_below(256)), 4096);
@@ -924,7 +926,7 @@ module cad_tb;
     direct_row_end(port);
     direct_idles(port, 40);
 
-    if ($test$plusargs("stall_lone_word")) begin
+    if (lone_word) begin
       repeat (3) direct_add(port, 16);
       direct_add(port, 12);
     end else begin

@@ -61,13 +61,14 @@ set signal_layers      M2-M5
 set clock_layers       M4-M5
 set clock_wire_layer   M5
 set max_layer          M5
-# Routing-resource adjustment by layer. At 0.25 on every layer, global
-# routing filled M2 and M3 to 50% and M4 and M5 to 29% and 18%, and 10,710
-# of the detailed router's 18,784 first-pass violations were on M2, most of
-# them end-of-line keep-outs and shorts; the detailed route took 2 h 16 min
-# (run r19). M2 and M3 are given less, so that the global router moves
-# wires up and leaves M2 to pin access.
-set route_adjustment   {M2 0.50 M3 0.40 M4 0.25 M5 0.25}
+# Routing-resource adjustment by layer. M2 and M3 carried most of the
+# detailed router's first-pass violations in run r19, but taking them down
+# to 0.50 and 0.40 moved wires onto M4 and M5, where the clock trees route:
+# global routing of the same tree-stage database then put the core_clk
+# flops at 188.4 to 297.4 ps at SS instead of 187.4 to 242.2 ps, the
+# retire_clk branch's nets detouring, and the setup slack before repair
+# went from -170.6 to -202.7 ps (run r21). Every layer keeps 0.25.
+set route_adjustment   {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 set place_density      0.62
 set utilization_max    0.68
 set setup_margin       0.0

@@ -211,6 +211,7 @@ module cad_tb;
   bit     rx_stopped    [4][4];
   int     ready_percent [4];
   bit     ready_low     [4];
+  bit     ready_high    [4];
   bit     pacing        [4];
   int     row_origin;
   logic [31:0] random_state;
@@ -816,7 +817,7 @@ module cad_tb;
         held[gp] = 0;
       end
       #0.2;
-      tgt_ready[gp] = checking && core_rst_n && !ready_low[gp] && random_below(100) < ready_percent[gp];
+      tgt_ready[gp] = checking && core_rst_n && !ready_low[gp] && (ready_high[gp] || random_below(100) < ready_percent[gp]);
     end
   end
 
@@ -1180,10 +1181,31 @@ module cad_tb;
   // The ROB fills first, then the parser, then the deskew word queue, and the
   // lanes must still have room, so the frame keeps its exact output. Below a
   // depth of 12 the queue starts to fill sooner, so the stall is shorter.
+  // The receiver is held ready from the event until the output runs dry
+  // after the stall. The sender is paced to the mean rate of a random
+  // tgt_ready, which then never drains a backlog, and the stall leaves room
+  // for none before or after it.
   task automatic ready_pause(input int port, input int cycles);
+    ready_high[port] = 1;
+    wait_output_dry(port);
+
     ready_low[port] = 1;
     repeat (cycles) @(posedge core_clk);
     ready_low[port] = 0;
+
+    wait_output_dry(port);
+    ready_high[port] = 0;
+  endtask
+
+  task automatic wait_output_dry(input int port);
+    int waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("port %0d: output did not run dry around a receiver stall", port));
+      end
+    end while (tgt_valid[port] === 1'b1);
   endtask
 
   // ===========================================================================
@@ -1592,6 +1614,7 @@ module cad_tb;
       @(posedge core_clk);
       waited++;
       if (waited > 400000) begin
+        report_ports();
         fail("distances: vector frames did not complete");
       end
     end
@@ -1737,6 +1760,7 @@ module cad_tb;
       rx_period[port] = 2.5597;
       ready_percent[port] = 100;
       ready_low[port] = 0;
+      ready_high[port] = 0;
       pacing[port] = 1;
       for (int lane = 0; lane < 4; lane++) begin
         rx_phase[port][lane]   = random_real(0.0, 2.5);

@@ -82,12 +82,11 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set clock_wire_layer   M7
 set max_layer          M7
-# M2 and M3 take more: global routing filled M2 to 21% and M5 and M7 to
-# 8% and 1%, but 16,347 of the detailed router's 29,518 first-pass
-# violations were on M2, and the detailed route had not ended after eight
-# passes and 3 h 35 min (run r19). The global router moves wires up and
-# leaves M2 to pin access.
-set route_adjustment   {M2 0.50 M3 0.30 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# Every layer keeps 0.15. Taking M2 and M3 down, where most first-pass
+# detailed-route violations were (16,347 of 29,518 in run r19), moved
+# signal wires onto the clock layers in the partition and made its clock
+# tree 55 ps later at global route (run r21).
+set route_adjustment   {M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set place_density      0.60
 set utilization_max    0.68
 set supply_layer       M9

@@ -217,6 +217,7 @@ module cad_tb;
   logic [31:0] random_state;
 
   bit     clocks_started = 0;
+  real    apb_slip       = 0.0;
   bit     started        = 0;
   bit     checking       = 0;
   longint cycle          = 0;
@@ -328,6 +329,10 @@ module cad_tb;
     #3.3;
     forever begin
       #5.0 apb_clk = ~apb_clk;
+      if (!apb_clk && apb_slip > 0.0) begin
+        #(apb_slip);
+        apb_slip = 0.0;
+      end
     end
   end
 
@@ -961,6 +966,50 @@ module cad_tb;
     direct_sending[port]  = 0;
     direct_checking[port] = 0;
     closed_clean[port]++;
+  endtask
+
+  // The deskew is filled as above, and data rows then follow with no idles,
+  // so every lane overflows while the word queue is full. The ten words were
+  // read from the lanes before the overflow, so the frame ends with them.
+  task automatic stall_with_overflow(input int port);
+    logic [31:0] status;
+    int          waited = 0;
+
+    ready_low[port] = 1;
+    direct_blocks[port].push_back(BLOCK_START);
+    direct_row_end(port);
+    direct_run(port, 8'(random_below(256)), 4096);
+    repeat (3) direct_run(port, 8'(random_below(256)), 16);
+    repeat (3) direct_add(port, 16);
+    direct_add(port, 12);
+    direct_flush(port);
+    direct_row_end(port);
+    direct_idles(port, 40);
+    repeat (4) direct_add(port, 16);
+    direct_add(port, 11);
+    direct_flush(port);
+    direct_row_end(port);
+    repeat (192) direct_blocks[port].push_back({2'b01, 32'(random_below(1 << 30)), 32'(random_below(1 << 30))});
+    lane_fault(port, FLAG_OVERFLOW);
+    direct_checking[port] = 1;
+    direct_sending[port]  = 1;
+    while (direct_blocks[port].size() != 0) begin
+      @(posedge core_clk);
+    end
+    repeat (100) @(posedge core_clk);
+    ready_low[port] = 0;
+    do begin
+      repeat (200) @(posedge core_clk);
+      waited += 200;
+      apb_read(port_register(port, REG_PORT_STATUS), status);
+      if (waited > 8000) begin
+        fail($sformatf("port %0d: %0d bytes to go or not aligned after an overflow behind a full deskew", port,
+                       direct_expected[port].size()));
+      end
+    end while (direct_expected[port].size() != 0 || !status[0]);
+    direct_sending[port]  = 0;
+    direct_checking[port] = 0;
+    aborted_clean[port]++;
   endtask
 
   // ===========================================================================
@@ -1625,6 +1674,7 @@ module cad_tb;
         automatic int p = port;
         begin
           stall_with_idles(p);
+          stall_with_overflow(p);
           direct_done++;
         end
       join_none
@@ -1944,6 +1994,10 @@ module cad_tb;
         resume_row[port] = NEVER;
       end
       #400.0;
+      check_reset_values();
+      // Every read samples the core on one edge parity, because the APB clock
+      // is exactly ten core periods. A slip of one core period gives the other.
+      apb_slip = core_period;
       check_reset_values();
       check_register_access();
       for (int port = 0; port < 4; port++) begin

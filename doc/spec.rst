@@ -458,19 +458,21 @@ All clocks are asynchronous to each other. Every clock root has a mux to
 asserts asynchronously and releases after two edges. Five chains of two
 pipeline flops follow it, one for the top and one for each partition's
 ``core_rst_n`` pin, so that every chain can be placed near its unit and the
-whole core domain leaves reset in one cycle. The pipeline flops have no reset
-of their own. The timing of the core reset, counted in ``core_clk`` edges
-after the pin changes, is listed in the following table.
+whole core domain leaves reset in one cycle. The pipeline flops clear from the
+pin as the synchronizer does, so that no unit starts from a random power-up
+state with its reset seemingly released. The timing of the core reset,
+counted in ``core_clk`` edges after the pin changes, is listed in the
+following table.
 
-=======================================  ===========================================
+=======================================  ==========================================================
 Event                                    Edge
-=======================================  ===========================================
+=======================================  ==========================================================
 ``axi_arvalid`` and ``axi_rready`` low   At once, cleared from the pin without a clock
-Top and partition resets go low          After the 2nd edge
-Functional flops cleared                 On the 3rd edge
+Top and partition resets go low          At once, cleared from the pin without a clock
+Functional flops cleared                 At once, or on the 1st edge where the reset is synchronous
 Top and partition resets go high         After the 4th edge after release
 First edge with reset inactive           5th edge after release
-=======================================  ===========================================
+=======================================  ==========================================================
 
 The AXI outputs are released on the same edge as the top's reset. A partition
 uses ``core_rst_n`` as it arrives and must not register it again, because it

@@ -69,8 +69,9 @@ set_output_delay {*}$shift_outside -min    0 $shift_outputs
 # the whole scan period. make own-scan-exceptions proves that every pin
 # below is the D pin of an SDFH whose SE is scan_en. The lane side's read
 # pointer synchronizers are left out, because their D pins carry the scan
-# mux. The top's shift constraints give the same crossings the same
-# exception when the partitions are read flat.
+# mux, and so is the lane reset into the core side, because no timed path
+# from the lane side reaches its D pins. The top's shift constraints give
+# the same crossings the same exception when the partitions are read flat.
 set write_pointer [get_cells {u_lane*.write_gray_q* u_lane*.write_bin_q*}]
 set write_gray_sync [get_pins u_lane*.u_write_gray_sync.stage1_q*/D]
 set_false_path -hold -from $write_pointer -to $write_gray_sync
@@ -84,8 +85,3 @@ set overflow_toggle [get_cells u_lane*.overflow_toggle_q*]
 set overflow_sync [get_pins u_lane*.u_overflow_sync.stage1_q*/D]
 # Overflow toggle, as above
 set_false_path -hold -from $overflow_toggle -to $overflow_sync
-
-set lane_reset_out [get_cells u_lane*.u_rx_reset_sync.stage2_q*]
-set lane_reset_sync [get_pins u_lane*.u_lane_reset_sync.stage1_q*/D]
-# Synchronized lane reset into the core side, as above
-set_false_path -hold -from $lane_reset_out -to $lane_reset_sync

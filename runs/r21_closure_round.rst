@@ -72,7 +72,9 @@ at both levels (350 buffers on 3 nets in the partition), and global
 routing repairs hold at the ECO round's margin (4 ps in the partition,
 2 ps at the top). The partition's shift constraints get the lane-to-core
 hold exceptions of the top's flat read, proved by ``make
-own-scan-exceptions`` on the partition's netlist alone (288 SDFH D pins).
+own-scan-exceptions`` on the partition's routed netlist alone (284 SDFH D
+pins). A fourth exception, on the lane reset, matched no path, as
+sign-off's early run reported, and it was dropped after the run.
 
 =====================================  =============  =============
 Partition, stage                       r19            r21

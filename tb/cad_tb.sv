@@ -902,6 +902,17 @@ module cad_tb;
     end
   endfunction
 
+  // Long run, three short runs and 60 bytes of adds, then idle rows
+  task automatic stall_first_part(input int port);
+    direct_run(port, 8'(random_below(256)), 4096);
+    repeat (3) direct_run(port, 8'(random_below(256)), 16);
+    repeat (3) direct_add(port, 16);
+    direct_add(port, 12);
+    direct_flush(port);
+    direct_row_end(port);
+    direct_idles(port, 40);
+  endtask
+
   // A stalled output stops the parser with a long run in its job register,
   // three short runs behind it and 32 bytes each in its window and skid
   // buffer. The ten words of data after that point, the end record among
@@ -924,13 +935,7 @@ module cad_tb;
     if (!lone_word) begin
       direct_row_end(port);
     end
-    direct_run(port, 8'(random_below(256)), 4096);
-    repeat (3) direct_run(port, 8'(random_below(256)), 16);
-    repeat (3) direct_add(port, 16);
-    direct_add(port, 12);
-    direct_flush(port);
-    direct_row_end(port);
-    direct_idles(port, 40);
+    stall_first_part(port);
 
     if (lone_word) begin
       repeat (3) direct_add(port, 16);
@@ -978,13 +983,7 @@ module cad_tb;
     ready_low[port] = 1;
     direct_blocks[port].push_back(BLOCK_START);
     direct_row_end(port);
-    direct_run(port, 8'(random_below(256)), 4096);
-    repeat (3) direct_run(port, 8'(random_below(256)), 16);
-    repeat (3) direct_add(port, 16);
-    direct_add(port, 12);
-    direct_flush(port);
-    direct_row_end(port);
-    direct_idles(port, 40);
+    stall_first_part(port);
     repeat (4) direct_add(port, 16);
     direct_add(port, 11);
     direct_flush(port);

@@ -162,9 +162,12 @@ violations in its first two::
 
 The flop is untouched, as in run r19, and the stop came in the same pass.
 The retry took the wires of 4,114 nets away, the far halo and the named
-cell's nets, and routed again (20,051 violations after its first pass). It
-was still running when the session ended and was stopped with it, so the
-partition has no ``7_final`` of this run and was not signed off.
+cell's nets, and routed again (20,051 and 3,925 violations after its first
+two passes), and it stopped on the same pin in its third pass again.
+Taking the wires away therefore does not give the pin an access point, so
+the cause lies in the pin's access beside the new cells. A third attempt
+was stopped with the session, so the partition has no ``7_final`` of this
+run and was not signed off.
 
 7. Top global route
 ===================

@@ -29,4 +29,4 @@ r19,28ab40f,cad_port,ECO round,0.0081,0.0,0.0040,,,,detailed route 2 h 20 min to
 r19,64e1c46,cad_top,detailed route,,,,,97,,over 4 h at 8 threads beside the partition; 97 violations after eight passes at the session's end; no routed database
 r21,a9df215,cad_port,tree and global route,0.0023,0.0,0.0027,0,,,RTL 8139973 (deskew upper-half fill); 350 test-net buffers at placement; 1695 tree and 1138 shift hold buffers; 1363 global-route hold buffers at the routed margin of 4 ps; view 169.3-230.7 ps from the pin; M2 0.50 and M3 0.40 took the core flops to 188.4-297.4 ps at global route against 187.4-242.2 ps at 0.25
 r21,f3bef9e,cad_top,tree and global route,-0.0660,-0.3076,-0.0045,0,,,partition pins 283.4-286.0 ps; own flops 469.0-515.0 ps; memories 488.2-501.2 ps after 2 memory delay buffers; latest partition sink 516.7 ps; 421 branch and 5 region delay buffers with the target fixed before the first; 2899 global-route hold buffers at 2 ps; worst path u_miss.fifo_read into the bank write data (-66.0 ps)
-r21,a9df215,cad_port,detailed route and ECO round,0.0153,0.0,0.0040,,0,,detailed route 85 min to 0 violations (18461; 3583; 2834; 128; 3; 0); routed hold -8.1 ps; ECO round 342 hold buffers at 4 ps and 5 test-net buffers; 7606 nets routed again; ECO route stopped on DRT-1231 at u_window.assembly[24] SE in its third pass; retry stopped with the session; no 7_final
+r21,a9df215,cad_port,detailed route and ECO round,0.0153,0.0,0.0040,,0,,detailed route 85 min to 0 violations (18461; 3583; 2834; 128; 3; 0); routed hold -8.1 ps; ECO round 342 hold buffers at 4 ps and 5 test-net buffers; 7606 nets routed again; ECO route stopped on DRT-1231 at u_window.assembly[24] SE in its third pass; the retry without that cell's wires stopped on the same pin; no 7_final

@@ -1,8 +1,8 @@
 # ============================================================================
 # eco.tcl  Repair round on the routed database at both corners
 # ============================================================================
-# The repair writes 7_1_eco.odb with the wires of every net it touched taken
-# away, and eco_route.tcl routes those nets again.
+# The repair writes 7_1_eco.odb with new guides for every net it touched,
+# and eco_route.tcl routes every net again on its guides.
 
 source flow/lib/stage.tcl
 source flow/lib/corners.tcl
@@ -201,100 +201,29 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Wires to route again
 # ----------------------------------------------------------------------------
-# The router keeps the old wires of a net whose pins changed, and it stops
-# (DRT-1231) on pins of untouched cells next to new ones whose access the
-# old wires block. The wires of both kinds of nets are taken away, and the
-# neighbours are every cell within a halo of a new, resized or moved one.
-set changed {}
+# The router keeps the old wires of a net whose pins changed, so those are
+# taken away here, and the incremental global route gives them new guides.
+# eco_route.tcl then routes every net again on its guides.
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
-        lappend changed $inst
+        incr changed
     }
 }
-
-# Cells within a halo of the changed ones, from a grid of 2 um bins.
-proc cells_near {block changed halo_x halo_y} {
-    set unit [$block getDbUnitsPerMicron]
-    set hx  [expr {round($halo_x * $unit)}]
-    set hy  [expr {round($halo_y * $unit)}]
-    set bin [expr {round(2.0 * $unit)}]
-    set bins [dict create]
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-                dict lappend bins $bx,$by $inst
-            }
-        }
-    }
-    set near [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $hx}]
-        set x1 [expr {[$box xMax] + $hx}]
-        set y0 [expr {[$box yMin] - $hy}]
-        set y1 [expr {[$box yMax] + $hy}]
-        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-                if {![dict exists $bins $bx,$by]} {
-                    continue
-                }
-                foreach other [dict get $bins $bx,$by] {
-                    set obox [$other getBBox]
-                    if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 &&
-                        [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-                        dict set near [$other getName] $other
-                    }
-                }
-            }
-        }
-    }
-    return [dict values $near]
-}
-
-proc routed_nets_of {cells} {
-    set nets [dict create]
-    foreach inst $cells {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    return $nets
-}
-
-# The near halo (1 um along the row, the rows above and below) is routed
-# again now. With a halo of 2 um and 0.6 um, 25,791 of the partition's nets
-# were routed again in 80 min (run r17). The nets of the far halo are marked,
-# and eco_route.tcl takes their wires away too if the router stops on a pin
-# without access.
-set neighbours [cells_near $block $changed 1.0 0.3]
-foreach net [dict values [routed_nets_of [cells_near $block $changed 2.0 0.6]]] {
-    odb::dbBoolProperty_create $net eco_far 1
-}
-
-set rerouted [dict create]
+set destroyed 0
 foreach net [signal_nets $block] {
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set rerouted $name $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
 }
-set rerouted [dict merge $rerouted [routed_nets_of $neighbours]]
-set destroyed 0
-foreach net [dict values $rerouted] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-flow_figure eco_changed_cells [llength $changed]
-flow_figure eco_neighbour_cells [llength $neighbours]
-flow_figure eco_unrouted_nets $destroyed
+flow_figure eco_changed_cells $changed
+flow_figure eco_changed_nets_unrouted $destroyed
 
 global_route -end_incremental -congestion_report_file $reports/7_1_eco_congestion.rpt
 report_setup_figures after_repair

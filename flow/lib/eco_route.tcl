@@ -8,48 +8,37 @@ source flow/lib/outputs.tcl
 load_stage 7_1_eco
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# If the router stops on a pin without access point (DRT-1231), the wires
-# of the nets that the repair marked in its far halo are taken away, with
-# those of every net on the named cell, and the nets are routed again. In
-# run r19 the far halo alone did not reach the named cell, and the router
-# stopped on the same pin again.
-proc route_eco {} {
-    global reports
-    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Every signal and clock net is routed again on its guides. Routed in place,
+# with only the nets around the repair taken away, the partition's ECO route
+# stopped on DRT-1231 (a pin without access point) on an untouched flop in
+# its third pass, in runs r19 and r21, and a retry with that flop's nets
+# taken away too stopped on the same pin (run r21). Its first pass had
+# 17,418 violations, near the 18,461 of the partition's first detailed
+# route, so routing in place saved little time. The first detailed route,
+# from guides alone, has not met that error in any run.
+set block [ord::get_db_block]
+set destroyed 0
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+        [llength [$net getGuides]] == 0} {
+        lappend unguided [$net getName]
+    }
 }
-proc unroute_cell_nets {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        error "the router named no cell of the design: $name"
-    }
-    set destroyed 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    return $destroyed
+flow_figure eco_nets_unrouted $destroyed
+if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets have no global route guides, first [lindex $unguided 0]"
 }
-set attempts 0
-while {[catch route_eco message]} {
-    if {![string match *DRT-1231* $message] || [incr attempts] > 3} {
-        error $message
-    }
-    set destroyed 0
-    foreach net [[ord::get_db_block] getNets] {
-        set mark [odb::dbBoolProperty_find $net eco_far]
-        if {$mark ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
-    }
-    if {[regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> cell]} {
-        incr destroyed [unroute_cell_nets [string map {\\ {}} $cell]]
-    }
-    flow_figure eco_far_nets_unrouted $destroyed
-}
+
+detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
 flow_figure eco_router_violations $markers
 if {$markers > 0} {

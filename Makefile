@@ -7,7 +7,7 @@ NUM_CORES  ?= 4
 BUILD      := build
 export NUM_CORES
 
-.PHONY: ci-scan all ci model signoff-function signoff-early picture picture-routed port top signoff \
+.PHONY: ci-scan all ci ci-layout ci-function model signoff-function signoff-early picture picture-routed port top signoff \
         signoff-port signoff-top
 
 all: ci
@@ -57,8 +57,14 @@ model:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-ci: model-test ci-flow ci-floorplan-check floorplan-check-top signoff-early signoff-function \
-    coverage fourstate own-scripts-bad ci-scan sources-top
+# The layout checks and the function checks share no files, so they run
+# side by side, each target's output kept together in the log.
+ci:
+	$(MAKE) -j2 --output-sync=target ci-layout ci-function
+
+ci-layout: ci-flow ci-floorplan-check floorplan-check-top signoff-early own-scripts-bad ci-scan sources-top
+
+ci-function: model-test signoff-function coverage fourstate
 
 # The placed partition already carries its stitched chains, so CI shifts
 # through them and through a copy with one link broken.

@@ -404,11 +404,40 @@ module cad_miss (
     end
   end
 
+  // The head place is copied into a register of its own, loaded one cycle
+  // ahead from the places' next contents, so that the bank write data starts
+  // from flip-flops. Both next heads are formed first, and the late
+  // fill_write only picks one.
+  logic [7:0]   read_after;
+  logic [145:0] head_stay;
+  logic [145:0] head_step;
+  logic [145:0] head_next;
+
+  assign read_after = {fifo_read[6:0], fifo_read[7]};
+
   always_comb begin
-    head = '0;
+    head_step = '0;
     for (int i = 0; i < 8; i++) begin
-      head = head | ({146{fifo_read[i]}} & fifo[i]);
+      head_step = head_step | ({146{read_after[i]}} & fifo[i]);
     end
+    if (rin_valid && |(fifo_write & read_after)) begin
+      head_step = fifo_in;
+    end
+  end
+
+  // The register needs no reset. The FIFO is empty after reset, so its first
+  // beat is written into the head place and loads the register from fifo_in.
+  always_comb begin
+    if (rin_valid && |(fifo_write & fifo_read)) begin
+      head_stay = fifo_in;
+    end else begin
+      head_stay = head;
+    end
+    head_next = ({146{fill_write}} & head_step) | ({146{!fill_write}} & head_stay);
+  end
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
   end
 
   assign fill_head_valid  = fifo_count != 4'd0;
@@ -429,6 +458,26 @@ module cad_miss (
       else $error("RLAST out of place for ID %0d", rin_id);
     assert (!(rst_n && rin_valid && fifo_count == 4'd8)) else $error("fill FIFO overflow");
   end
+
+`ifndef SYNTHESIS
+  // Direct select of the head place
+  logic [145:0] head_direct;
+
+  always_comb begin
+    head_direct = '0;
+    for (int i = 0; i < 8; i++) begin
+      head_direct = head_direct | ({146{fifo_read[i]}} & fifo[i]);
+    end
+  end
+
+  // Sampled on the falling edge like the checks above. Unwritten places hold
+  // X, so only a valid head is compared.
+  always @(negedge clk) begin
+    if (rst_n && fill_head_valid) begin
+      assert (head === head_direct) else $error("fill FIFO head register differs from place %b", fifo_read);
+    end
+  end
+`endif
 
   // ==========================================================================
   // Tag write at the end of a fill

@@ -16,10 +16,10 @@ scan_swap
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The core height carries the area at the planned utilization in whole rows.
-# The width starts at the lane strips' minimum and grows by 20 sites until
-# the top's south region is met. The core stands back from the die edge so
-# that the outer rails are whole and the pins have room.
+# The outline is the one fixed at RTL freeze, at 52% utilization of the
+# cells then. Later RTL keeps it, and the utilization that it gives is
+# reported. The core stands back from the die edge so that the outer rails
+# are whole and the pins have room.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -33,15 +33,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_width $die_width_min
-while 1 {
-    set core_width  [expr {$die_width - 2 * $core_margin}]
-    set rows        [expr {int(ceil($core_area / $core_width / $row_pitch))}]
-    set core_height [expr {$rows * $row_pitch}]
-    set die_height  [expr {$core_height + 2 * $core_margin}]
-    if {2 * $die_width + 14 - $die_height >= $south_region_min} break
-    set die_width [expr {round(($die_width + 20 * $site_step) * 1000) / 1000.0}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set south_region [expr {2 * $die_width + 14 - $die_height}]
+if {$south_region < $south_region_min} {
+    error "the top's south region is [format %.1f $south_region] um, under $south_region_min um"
 }
 set lane_strip [expr {$die_width / 4}]
 
@@ -51,12 +47,13 @@ initialize_floorplan -site $site \
                      [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
-set south_region [expr {2 * $die_width + 14 - $die_height}]
 flow_figure synth_cell_area_um2 [format %.1f $cell_area]
 flow_figure macro_area_um2      [format %.1f $macro_area]
 flow_figure die_width_um        [format %.3f $die_width]
 flow_figure die_height_um       [format %.3f $die_height]
 flow_figure top_south_region_um [format %.1f $south_region]
+flow_figure start_utilization_pct \
+    [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # ----------------------------------------------------------------------------
 # Register files

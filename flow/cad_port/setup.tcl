@@ -19,11 +19,12 @@ set gate_min_flops     8
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# The four lane strips need a width of at least 104 um. The height follows
-# from the area, and the width grows until the top's south region, which is
-# 2 w_p + 14 - h_p, holds the banks and both bands.
+# The outline was sized at RTL freeze: the height for 52% utilization in
+# whole rows, and the width from the lane strips' 104 um up to where the
+# top's south region (2 w_p + 14 - h_p) holds the banks and both bands.
 set utilization        0.52
-set die_width_min      104.004
+set die_width          111.564
+set die_height         112.590
 set south_region_min   122.0
 set core_margin        1.08
 set macro_halo         2.0

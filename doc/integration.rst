@@ -237,10 +237,12 @@ accepted before the walk can still return old data.
 
 Every flop of both levels is on one of 36 scan chains, and a chain never
 leaves its level or its clock domain. The chains are listed in the following
-table. The lengths were measured by the project's scan shift simulation on
-the final netlists of both levels in run r18, and on each level they add up
-to its flop count (8,466 in each partition and 11,771 in the top's own
-logic). ASAP7's scan flop has an inverting output, so some chains return the
+table. The partition's lengths were measured by the project's scan shift
+simulation on its final netlist in run r18. The top's are those that its
+placement stage stitched in run r22, after the registered fill FIFO head
+added 144 flops, and they have not yet been shifted on a final netlist. On
+each level they add up to its flop count (8,466 in each partition and
+11,915 in the top's own logic). ASAP7's scan flop has an inverting output, so some chains return the
 complement of what they were given.
 
 =================  ========================  ===========================  ==============  ==========
@@ -249,8 +251,8 @@ Chain              Level                     Clock domain                 Length
 8P to 8P+3         ``u_port<P>``, lanes      ``p<P>_l<L>_rx_clk``         613 each        Inverted
 8P+4 to 8P+6       ``u_port<P>``, core       ``core_clk``                 1,504 each      True
 8P+7               ``u_port<P>``, core       ``core_clk``                 1,502           True
-32 and 33          ``cad_top``, core         ``core_clk``                 3,896 each      True
-34                 ``cad_top``, core         ``core_clk``                 3,894           True
+32 and 33          ``cad_top``, core         ``core_clk``                 3,944 each      True
+34                 ``cad_top``, core         ``core_clk``                 3,942           True
 35                 ``cad_top``, APB          ``apb_clk``                  85              Inverted
 =================  ========================  ===========================  ==============  ==========
 
@@ -273,7 +275,7 @@ their chains. Shift is run as follows:
 4. A bit driven into chain *c* reaches ``scan_out[c]`` after as many
    ``scan_clk`` cycles as the chain has flops, complemented where the table
    in section 7.1 says so. A full load or unload of every chain therefore
-   takes 3,896 cycles, the length of the longest chain.
+   takes 3,944 cycles, the length of the longest chain.
 
 The project's own shift simulation (``make scan-port scan-top``) runs the
 final netlists in Verilator, with cell models made from the kit's Liberty

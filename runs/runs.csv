@@ -30,3 +30,6 @@ r19,64e1c46,cad_top,detailed route,,,,,97,,over 4 h at 8 threads beside the part
 r21,a9df215,cad_port,tree and global route,0.0023,0.0,0.0027,0,,,RTL 8139973 (deskew upper-half fill); 350 test-net buffers at placement; 1695 tree and 1138 shift hold buffers; 1363 global-route hold buffers at the routed margin of 4 ps; view 169.3-230.7 ps from the pin; M2 0.50 and M3 0.40 took the core flops to 188.4-297.4 ps at global route against 187.4-242.2 ps at 0.25
 r21,f3bef9e,cad_top,tree and global route,-0.0660,-0.3076,-0.0045,0,,,partition pins 283.4-286.0 ps; own flops 469.0-515.0 ps; memories 488.2-501.2 ps after 2 memory delay buffers; latest partition sink 516.7 ps; 421 branch and 5 region delay buffers with the target fixed before the first; 2899 global-route hold buffers at 2 ps; worst path u_miss.fifo_read into the bank write data (-66.0 ps)
 r21,a9df215,cad_port,detailed route and ECO round,0.0153,0.0,0.0040,,0,,detailed route 85 min to 0 violations (18461; 3583; 2834; 128; 3; 0); routed hold -8.1 ps; ECO round 342 hold buffers at 4 ps and 5 test-net buffers; 7606 nets routed again; ECO route stopped on DRT-1231 at u_window.assembly[24] SE in its third pass; the retry without that cell's wires stopped on the same pin; no 7_final
+r22,d016ed5,cad_port,ECO round,0.0012,0.0,0.0003,,0,,reused r21 detailed route; 342 hold buffers at 4 ps; 208 tie cells; 5 slew and 1 clock pin buffers; every wire taken away and 41870 nets routed again from guides in 82 min (19184; 3705; 3032; 149; 6; 0); sign-off passed all checks but goals (die_area 12591 over 12561)
+r22,f2a8f2b,cad_port,tree and global route,0.0012,0.0,0.0040,0,,,outline fixed at 111.564 x 112.590 um (52.05%); core flops 210.7-244.0 ps; detailed route 17795 then 3460 violations after two passes; not finished
+r22,07dbe02,cad_top,tree and global route,0.0002,0.0,-0.0001,0,,,registered fill FIFO head; 42699 cells (38991 logic); partition pins 283.4-285.9 ps; own flops 472.4-501.3 ps; memories 485.0-506.8 ps; latest partition sink 505.2 ps; 412 branch and 5 region delay buffers; WNS -52.7 ps before repair; 2013 hold buffers at 2 ps; detailed route not finished

@@ -17,6 +17,7 @@ module cad_tb;
   localparam int RISK_RECORD = 1;
   localparam int RISK_BEAT   = 2;
   localparam int NEVER       = 32'h7FFF_FFFF;
+  localparam int GAP_OFFSETS = 2;
 
   // ===========================================================================
   // Design signals
@@ -209,6 +210,8 @@ module cad_tb;
   real    rx_delay      [4][4];
   int     skew          [4][4];
   bit     rx_stopped    [4][4];
+  int     gap_first     [4];
+  int     gap_last      [4];
   int     ready_percent [4];
   bit     ready_low     [4];
   bit     ready_high    [4];
@@ -596,6 +599,14 @@ module cad_tb;
     return row_ring[port][row % ROW_RING][lane];
   endfunction
 
+  // Lane 0 sends nothing in the rows of a gap, which leaves the port without
+  // a whole row while the other lanes run on
+  function automatic bit lane_silent(int port, int lane);
+    int row;
+    row = lane_count[port][lane] - skew[port][lane] + row_origin;
+    return lane == 0 && row >= gap_first[port] && row < gap_last[port];
+  endfunction
+
   // ===========================================================================
   // Lane drivers
   // ===========================================================================
@@ -606,6 +617,7 @@ module cad_tb;
       initial begin
         logic [65:0] block;
         real         edge_time;
+        bit          silent;
         rx_valid[gp][gl] = 0;
         rx_block[gp][gl] = BLOCK_IDLE;
         wait (clocks_started);
@@ -621,11 +633,12 @@ module cad_tb;
             edge_time = $realtime;
           end
           rx_clk[gp][gl] = 1;
+          silent = lane_silent(gp, gl);
           block = lane_block(gp, gl);
           lane_count[gp][gl]++;
           #(rx_delay[gp][gl]);
           rx_block[gp][gl] = block;
-          rx_valid[gp][gl] = 1;
+          rx_valid[gp][gl] = !silent;
           #(edge_time + rx_period[gp] / 2.0 - $realtime);
           rx_clk[gp][gl] = 0;
           edge_time = edge_time + rx_period[gp];
@@ -1006,6 +1019,73 @@ module cad_tb;
                        direct_expected[port].size()));
       end
     end while (direct_expected[port].size() != 0 || !status[0]);
+    direct_sending[port]  = 0;
+    direct_checking[port] = 0;
+    aborted_clean[port]++;
+  endtask
+
+  // The parser is stopped as above, and six words of adds follow, two for the
+  // deskew beat register and four for its word queue. Four is the most that
+  // the queue may hold when an abort enters it. Lane 0 then falls silent for
+  // a while, so lanes 1 to 3 fill and overflow block after block, and their
+  // reports reach the deskew in a burst of consecutive cycles. The six words
+  // were taken from the lanes before the fault, so the frame must end with
+  // them, however the reports merge into aborts behind them.
+  task automatic stall_with_lane_gap(input int port, input int offset);
+    logic [31:0] status;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    int          waited = 0;
+
+    // Keep the gap clear of a marker row
+    while (rows_made[port] % 1024 < 16 || rows_made[port] % 1024 > 768) begin
+      @(posedge core_clk);
+    end
+    apb_read(port_register(port, REG_ABORT_COUNT), aborts_before);
+
+    ready_low[port] = 1;
+    direct_blocks[port].push_back(BLOCK_START);
+    direct_row_end(port);
+    stall_first_part(port);
+    repeat (2) direct_add(port, 16);
+    direct_add(port, 13);
+    direct_flush(port);
+    direct_row_end(port);
+    lane_fault(port, FLAG_OVERFLOW);
+    direct_checking[port] = 1;
+    direct_sending[port]  = 1;
+    while (direct_blocks[port].size() != 0) begin
+      @(posedge core_clk);
+    end
+
+    gap_first[port] = rows_made[port] + 8 + offset;
+    gap_last[port]  = gap_first[port] + 48;
+    while (rows_made[port] < gap_last[port]) begin
+      @(posedge core_clk);
+    end
+    ready_low[port] = 0;
+
+    // The frame is over once the port has relocked and its output is quiet
+    do begin
+      repeat (200) @(posedge core_clk);
+      waited += 200;
+      apb_read(port_register(port, REG_PORT_STATUS), status);
+      if (waited > 8000) begin
+        fail($sformatf("port %0d: not aligned 8000 cycles after a lane gap (PORT_STATUS %08h)", port, status));
+      end
+    end while (!status[0] || cycle - last_beat_cycle[port] < 500);
+    if (direct_expected[port].size() != 0) begin
+      fail($sformatf("port %0d: frame ended %0d bytes short after a lane gap behind six words in the deskew (PORT_STATUS %08h)",
+                     port, direct_expected[port].size(), status));
+    end
+    apb_read(port_register(port, REG_ABORT_COUNT), aborts_after);
+    if ((status & (FLAG_OVERFLOW | FLAG_IN_FRAME)) != FLAG_OVERFLOW || aborts_after != aborts_before + 1) begin
+      fail($sformatf("port %0d: PORT_STATUS %08h and %0d aborts after a lane gap, expected OVERFLOW, no frame and one abort",
+                     port, status, aborts_after - aborts_before));
+    end
+
+    gap_first[port] = NEVER;
+    gap_last[port]  = NEVER;
     direct_sending[port]  = 0;
     direct_checking[port] = 0;
     aborted_clean[port]++;
@@ -1653,8 +1733,7 @@ module cad_tb;
     end
   endtask
 
-  // The bench-built frames follow the vector stream on every port at once
-  task automatic run_distances();
+  task automatic wait_vector_frames();
     int waited = 0;
     while (!(stream_done[0] && stream_done[1] && stream_done[2] && stream_done[3] &&
              chk_frame[0] == frame_count[0] && chk_frame[1] == frame_count[1] &&
@@ -1663,10 +1742,15 @@ module cad_tb;
       waited++;
       if (waited > 400000) begin
         report_ports();
-        fail("distances: vector frames did not complete");
+        fail($sformatf("%s: vector frames did not complete", test_name));
       end
     end
     repeat (200) @(posedge core_clk);
+  endtask
+
+  // The bench-built frames follow the vector stream on every port at once
+  task automatic run_distances();
+    wait_vector_frames();
     direct_done = 0;
     for (int port = 0; port < 4; port++) begin
       fork
@@ -1674,6 +1758,24 @@ module cad_tb;
         begin
           stall_with_idles(p);
           stall_with_overflow(p);
+          direct_done++;
+        end
+      join_none
+    end
+    wait (direct_done == 4);
+  endtask
+
+  // Lane gaps at successive rows follow the vector stream on every port
+  task automatic run_overflow();
+    wait_vector_frames();
+    direct_done = 0;
+    for (int port = 0; port < 4; port++) begin
+      fork
+        automatic int p = port;
+        begin
+          for (int offset = 0; offset < GAP_OFFSETS; offset++) begin
+            stall_with_lane_gap(p, offset);
+          end
           direct_done++;
         end
       join_none
@@ -1811,6 +1913,8 @@ module cad_tb;
       ready_low[port] = 0;
       ready_high[port] = 0;
       pacing[port] = 1;
+      gap_first[port] = NEVER;
+      gap_last[port] = NEVER;
       for (int lane = 0; lane < 4; lane++) begin
         rx_phase[port][lane]   = random_real(0.0, 2.5);
         rx_delay[port][lane]   = random_real(0.1, 1.0);
@@ -1845,6 +1949,15 @@ module cad_tb;
       end
       "skew": begin
         skew = '{'{0, 1, 2, 3}, '{4, 0, 2, 1}, '{0, 4, 4, 0}, '{3, 3, 0, 4}};
+      end
+      "overflow": begin
+        // Lanes 1 to 3 a third of a period apart, so that while they all
+        // overflow, one of their reports reaches the core in every cycle
+        for (int port = 0; port < 4; port++) begin
+          for (int lane = 1; lane < 4; lane++) begin
+            rx_phase[port][lane] = rx_phase[port][0] / 3.0 + real'(lane - 1) * rx_period[port] / 3.0;
+          end
+        end
       end
       "fills": begin
         u_axi.arready_percent = 70;
@@ -2012,6 +2125,7 @@ module cad_tb;
       end
       "lanefault":  run_lanefault();
       "distances":  run_distances();
+      "overflow":   run_overflow();
       "skew":       run_skew();
       "invalidate": run_invalidate();
       "rst_min":    run_rst_min();

@@ -7,9 +7,9 @@ r24 Deskew mutant 100 and a burst of lane overflows
 
 ``signoff run signoff/cad_port.toml --only mutants -j 2`` ran on commit
 ``86d3161`` with the bench as it stood, and ``--only bench,mutants`` ran on
-commit ``f313d26`` with the bench of this record. ``signoff run
+commit ``0590cd5`` with the bench of this record. ``signoff run
 signoff/cad_top.toml --only bench`` and ``--only mutants``, and ``--only
-coverage`` at both levels, ran on commit ``f313d26``. The RTL is the same on both commits. The mutant was also
+coverage`` at both levels, ran on commit ``0590cd5``. The RTL is the same on both commits. The mutant was also
 applied by hand to a copy of the RTL, in all four ports and without the
 deskew's queue assertion, which sign-off leaves out, and the copy ran the
 twelve bench runs.

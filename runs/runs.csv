@@ -33,5 +33,5 @@ r21,a9df215,cad_port,detailed route and ECO round,0.0153,0.0,0.0040,,0,,detailed
 r22,d016ed5,cad_port,ECO round,0.0012,0.0,0.0003,,0,,reused r21 detailed route; 342 hold buffers at 4 ps; 208 tie cells; 5 slew and 1 clock pin buffers; every wire taken away and 41870 nets routed again from guides in 82 min (19184; 3705; 3032; 149; 6; 0); sign-off passed all checks but goals (die_area 12591 over 12561)
 r22,f2a8f2b,cad_port,tree and global route,0.0012,0.0,0.0040,0,,,outline fixed at 111.564 x 112.590 um (52.05%); core flops 210.7-244.0 ps; detailed route 17795 then 3460 violations after two passes; not finished
 r22,07dbe02,cad_top,tree and global route,0.0002,0.0,-0.0001,0,,,registered fill FIFO head; 42699 cells (38991 logic); partition pins 283.4-285.9 ps; own flops 472.4-501.3 ps; memories 485.0-506.8 ps; latest partition sink 505.2 ps; 412 branch and 5 region delay buffers; WNS -52.7 ps before repair; 2013 hold buffers at 2 ps; detailed route not finished
-r24,f313d26,cad_port,mutants,,,,,,,28 of 30 and 20 of 20 in 514 s; survivor 100 caught by the lane gap frames of overflow; survivors 10 29; coverage 100% lines 99.68% branches
-r24,f313d26,cad_top,mutants,,,,,,,29 of 30 and 17 of 20 in 1232 s; survivors 10 90 93 100 unchanged; bench 33 of 33 items; coverage 100% lines 99.66% branches
+r24,0590cd5,cad_port,mutants,,,,,,,28 of 30 and 20 of 20 in 514 s; survivor 100 caught by the lane gap frames of overflow; survivors 10 29; coverage 100% lines 99.68% branches
+r24,0590cd5,cad_top,mutants,,,,,,,29 of 30 and 17 of 20 in 1232 s; survivors 10 90 93 100 unchanged; bench 33 of 33 items; coverage 100% lines 99.66% branches

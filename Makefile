@@ -76,8 +76,8 @@ ci-scan: $(BUILD)/cad_port/3_place.odb
 # Layout picture for the README
 # ---------------------------------------------------------------------------
 # Pictures of both routed layouts, from their GDS.
-picture-routed: $(BUILD)/cad_port/$(PORT_FINAL_STAGE).gds $(BUILD)/cad_top/$(TOP_FINAL_STAGE).gds
-	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/cad_port/$(PORT_FINAL_STAGE).gds \
+picture-routed: $(BUILD)/cad_port/7_final.gds $(BUILD)/cad_top/$(TOP_FINAL_STAGE).gds
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/cad_port/7_final.gds \
 	  -rd png=doc/images/cad_port_routed.png -rd width=1000
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(BUILD)/cad_top/$(TOP_FINAL_STAGE).gds \
 	  -rd png=doc/images/cad_top_routed.png -rd width=1600

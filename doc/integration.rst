@@ -294,9 +294,8 @@ bit that leaves each chain.
 ---------
 
 ``make handoff`` writes the views of each level into
-``build/handoff/<level>/`` from the final databases that sign-off reads,
-the partition's ``8_final`` and the top's ``8_final``. Each is the hold
-touch-up that follows the level's ECO route. No view is kept in the
+``build/handoff/<level>/`` from the final databases that sign-off reads, the
+partition's ``7_final`` and the top's ``7_final``. No view is kept in the
 repository. Each view is rebuilt only when the content of its inputs
 changes. The views are listed in the following table, with the make target
 and the script that generate each of them.

@@ -24,9 +24,6 @@ FLOW_LIB    = flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/s
 PORT_DIR = build/cad_port
 TOP_DIR  = build/cad_top
 
-# The partition ends with the hold touch-up after its ECO route
-PORT_FINAL_STAGE = 8_final
-
 .PHONY: FORCE flow-libs synth-port floorplan-port shift-sdc-port gpl-port \
         place-port cts-port grt-port route-port final-port abstract-port views-port early-views-port synth-top \
         floorplan-top sdc-top sources-top place-top cts-top grt-top route-top final-top eco-top ci-flow \
@@ -90,11 +87,11 @@ $(PORT_DIR)/cad_port.lef: $(PORT_DIR)/2_floorplan.odb FORCE
 
 PORT_LIBS = $(foreach corner,SS TT FF,$(PORT_DIR)/cad_port_$(corner).lib)
 views-port: $(PORT_LIBS)
-$(PORT_DIR)/cad_port_%.lib: $(PORT_DIR)/$(PORT_FINAL_STAGE).odb FORCE
+$(PORT_DIR)/cad_port_%.lib: $(PORT_DIR)/7_final.odb FORCE
 	@$(STAGE) --stamp $(PORT_DIR)/stamps/views_$* --log $(PORT_DIR)/logs/views_$*.log \
-	  --inputs $< $(PORT_DIR)/$(PORT_FINAL_STAGE).spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
+	  --inputs $< $(PORT_DIR)/7_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
 	  --outputs $@ $(STAGE_ENV) -- \
-	  env BLOCK=cad_port CORNER=$* TIMING_VIEW=1 VIEW_STAGE=$(PORT_FINAL_STAGE) $(RUN_OR) flow/lib/views.tcl
+	  env BLOCK=cad_port CORNER=$* TIMING_VIEW=1 $(RUN_OR) flow/lib/views.tcl
 
 # Early views from the partition's global-route stage, with routed-estimate
 # parasitics, let the top be placed, given its trees and routed while the
@@ -225,38 +222,25 @@ $(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
 	  --inputs $(2)/7_final.def flow/lib/gds.sh $(6) \
 	  --outputs $$@ $$(STAGE_ENV) -- \
 	  flow/lib/gds.sh $(1) $(2) 7_final $(6)
-
-$(2)/8_final.odb: $(2)/7_final.odb FORCE
-	@$$(STAGE) --stamp $(2)/stamps/8_final --log $(2)/logs/8_final.log \
-	  --inputs $$< $(2)/7_final.spef $$(FLOW_LIB) flow/lib/hold_touchup.tcl flow/lib/corners.tcl \
-	    flow/lib/outputs.tcl $(3) $(4) $(8) \
-	  --outputs $$@ $(2)/8_final.def $(2)/8_final.v $(2)/8_final.spef $$(STAGE_ENV) -- \
-	  env BLOCK=$(1) $$(RUN_OR) flow/lib/hold_touchup.tcl
-
-$(2)/8_final.gds: $(2)/8_final.odb $(6) FORCE
-	@$$(STAGE) --stamp $(2)/stamps/8_gds --log $(2)/logs/8_gds.log \
-	  --inputs $(2)/8_final.def flow/lib/gds.sh $(6) \
-	  --outputs $$@ $$(STAGE_ENV) -- \
-	  flow/lib/gds.sh $(1) $(2) 8_final $(6)
 endef
 
 $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,,flow/lib/gates.tcl))
-$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/$(PORT_FINAL_STAGE).gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT)))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT)))
 
 gpl-port: $(PORT_DIR)/3_1_gpl.odb
 place-port: $(PORT_DIR)/3_place.odb
 cts-port: $(PORT_DIR)/4_cts.odb
 grt-port: $(PORT_DIR)/5_1_grt.odb
 route-port: $(PORT_DIR)/5_2_route.odb
-final-port: $(PORT_DIR)/$(PORT_FINAL_STAGE).gds
+final-port: $(PORT_DIR)/7_final.gds
 place-top: $(TOP_DIR)/3_place.odb
 cts-top: $(TOP_DIR)/4_cts.odb
 grt-top: $(TOP_DIR)/5_1_grt.odb
 route-top: $(TOP_DIR)/5_2_route.odb
 
 # The top is signed off after its ECO round, which reads the partition's
-# final views, and the hold touch-up on its rerouted extraction.
-TOP_FINAL_STAGE = 8_final
+# final views.
+TOP_FINAL_STAGE = 7_final
 final-top: $(TOP_DIR)/$(TOP_FINAL_STAGE).gds
 eco-top: final-top
 

@@ -41,10 +41,10 @@ $(1): $(4) FORCE
 	  install -D -m 644 $(2) $(1)
 endef
 
-$(eval $(call handoff_copy,$(HANDOFF_PORT)/cad_port.gds,$(HANDOFF_PORT_DIR)/$(PORT_FINAL_STAGE).gds,cad_port_gds,$(HANDOFF_PORT_DIR)/$(PORT_FINAL_STAGE).gds))
+$(eval $(call handoff_copy,$(HANDOFF_PORT)/cad_port.gds,$(HANDOFF_PORT_DIR)/7_final.gds,cad_port_gds,$(HANDOFF_PORT_DIR)/7_final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_PORT)/cad_port.lef,$(HANDOFF_PORT_DIR)/cad_port.lef,cad_port_lef,$(HANDOFF_PORT_DIR)/cad_port.lef))
-$(eval $(call handoff_copy,$(HANDOFF_PORT)/cad_port.v,$(HANDOFF_PORT_DIR)/$(PORT_FINAL_STAGE).v,cad_port_netlist,$(HANDOFF_PORT_DIR)/$(PORT_FINAL_STAGE).odb))
-$(eval $(call handoff_copy,$(HANDOFF_PORT)/cad_port_nominal.spef,$(HANDOFF_PORT_DIR)/$(PORT_FINAL_STAGE).spef,cad_port_spef,$(HANDOFF_PORT_DIR)/$(PORT_FINAL_STAGE).odb))
+$(eval $(call handoff_copy,$(HANDOFF_PORT)/cad_port.v,$(HANDOFF_PORT_DIR)/7_final.v,cad_port_netlist,$(HANDOFF_PORT_DIR)/7_final.odb))
+$(eval $(call handoff_copy,$(HANDOFF_PORT)/cad_port_nominal.spef,$(HANDOFF_PORT_DIR)/7_final.spef,cad_port_spef,$(HANDOFF_PORT_DIR)/7_final.odb))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_PORT)/cad_port_$(corner).lib,$(HANDOFF_PORT_DIR)/cad_port_$(corner).lib,cad_port_lib_$(corner),$(HANDOFF_PORT_DIR)/cad_port_$(corner).lib)))
 
 HANDOFF_TOP_FINAL = $(HANDOFF_TOP_DIR)/$(TOP_FINAL_STAGE)
@@ -62,12 +62,15 @@ $(HANDOFF_TOP)/cad_top.lef: $(HANDOFF_TOP_FINAL).odb FORCE
 	  env BLOCK=cad_top FLOW_OUT=$(HANDOFF_TOP_DIR) VIEW_STAGE=$(TOP_FINAL_STAGE) HANDOFF_LEF=$@ \
 	    $(RUN_OR) flow/lib/handoff_abstract.tcl
 
+# views.tcl reads the extraction only of a 7_final database and estimates
+# parasitics for any other stage, so another final stage is refused here.
 $(HANDOFF_TOP)/cad_top_%.lib: $(HANDOFF_TOP_FINAL).odb $(HANDOFF_PORT_DIR)/cad_port_%.lib FORCE
+	$(if $(filter 7_final,$(TOP_FINAL_STAGE)),,$(error the top's timing views need the 7_final database))
 	@$(STAGE) --stamp $(HANDOFF_STAMPS)/cad_top_lib_$* --log $(HANDOFF_LOGS)/cad_top_lib_$*.log \
 	  --inputs $< $(HANDOFF_TOP_FINAL).spef $(HANDOFF_PORT_DIR)/cad_port_$*.lib $(HANDOFF_PORT_DIR)/cad_port.lef \
 	    $(FLOW_LIB) flow/lib/views.tcl $(TOP_SETUP) $(TOP_SDC) \
 	  --outputs $@ $(STAGE_ENV) -- \
-	  env BLOCK=cad_top CORNER=$* TIMING_VIEW=1 VIEW_STAGE=$(TOP_FINAL_STAGE) FLOW_OUT=$(HANDOFF_TOP_DIR) VIEW_DIR=$(HANDOFF_TOP) \
+	  env BLOCK=cad_top CORNER=$* TIMING_VIEW=1 FLOW_OUT=$(HANDOFF_TOP_DIR) VIEW_DIR=$(HANDOFF_TOP) \
 	    BLOCK_VIEWS=$(HANDOFF_BLOCKS) $(RUN_OR) flow/lib/views.tcl
 
 # ----------------------------------------------------------------------------
@@ -83,5 +86,5 @@ $$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(2)/$(3).odb $(6) FORCE
 	    $$(RUN_OR) flow/lib/handoff_sdc.tcl
 endef
 
-$(eval $(call handoff_sdc,cad_port,$(HANDOFF_PORT_DIR),$(PORT_FINAL_STAGE),$(PORT_SETUP),$(PORT_SDC),))
+$(eval $(call handoff_sdc,cad_port,$(HANDOFF_PORT_DIR),7_final,$(PORT_SETUP),$(PORT_SDC),))
 $(eval $(call handoff_sdc,cad_top,$(HANDOFF_TOP_DIR),$(TOP_FINAL_STAGE),$(TOP_SETUP),$(TOP_SDC),$(PORT_VIEW_LIBS)))

@@ -4,8 +4,8 @@
 
 source flow/lib/kit.tcl
 
-set top_netlist  [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/cad_top/8_final.v"}]
-set port_netlist [expr {[info exists ::env(PORT_NETLIST)] ? $::env(PORT_NETLIST) : "build/cad_port/8_final.v"}]
+set top_netlist  [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/cad_top/7_final.v"}]
+set port_netlist [expr {[info exists ::env(PORT_NETLIST)] ? $::env(PORT_NETLIST) : "build/cad_port/7_final.v"}]
 set shift_sdc    [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/cad_top/shift.sdc"}]
 # The partition alone is proved with DESIGN=cad_port, no top netlist and its
 # own shift constraints.

@@ -9,10 +9,10 @@ OWN_DEV_DIR  = build/scripts/dev
 OWN_BAD_DIR  = build/scripts/bad
 OWN_BAD_CASE = tests/cases/scripts_bad
 
-PORT_FINAL ?= build/cad_port/8_final.odb
-TOP_FINAL  ?= build/cad_top/8_final.odb
-PORT_NETLIST ?= build/cad_port/8_final.v
-TOP_NETLIST  ?= build/cad_top/8_final.v
+PORT_FINAL ?= build/cad_port/7_final.odb
+TOP_FINAL  ?= build/cad_top/7_final.odb
+PORT_NETLIST ?= build/cad_port/7_final.v
+TOP_NETLIST  ?= build/cad_top/7_final.v
 
 .PHONY: own-scripts own-flat-timing own-clock-tree own-gray-spread own-slvt-share own-utilization \
         own-channels own-port-buffers own-scan-exceptions own-scripts-dev own-scripts-dev-inputs own-scripts-bad \

@@ -6,8 +6,8 @@ design  = "designs/cad_port.json"
 
 [files]
 synth = "build/cad_port/1_synth.v"
-odb   = "build/cad_port/8_final.odb"
-gds   = "build/cad_port/8_final.gds"
+odb   = "build/cad_port/7_final.odb"
+gds   = "build/cad_port/7_final.gds"
 
 # ---- macros ----
 # The kit memories stand in the top's RTL, which the partition's bench runs

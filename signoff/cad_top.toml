@@ -9,7 +9,7 @@ patience = 4
 
 # The routed stage before the ECO round can be judged with -D stage=6_final.
 [vars]
-stage = "8_final"
+stage = "7_final"
 
 [files]
 synth = "build/cad_top/1_synth.v"
@@ -21,7 +21,7 @@ gds   = "build/cad_top/$stage.gds"
 [[macro]]
 name = "cad_port"
 lef  = "build/cad_port/cad_port.lef"
-gds  = "build/cad_port/8_final.gds"
+gds  = "build/cad_port/7_final.gds"
 lib  = { SS = "build/cad_port/cad_port_SS.lib", TT = "build/cad_port/cad_port_TT.lib", FF = "build/cad_port/cad_port_FF.lib" }
 
 [[macro]]

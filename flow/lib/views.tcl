@@ -1,9 +1,9 @@
 # ============================================================================
 # views.tcl  One-corner timing view of a hardened block
 # ============================================================================
-# The final views come from a final database (VIEW_STAGE=*_final) and its
-# extraction. Early views (VIEW_STAGE=5_1_grt) come from the global-route
-# stage with routed-estimate parasitics.
+# The final views come from the ECO'd database and its extraction. Early
+# views (VIEW_STAGE=5_1_grt) come from the global-route stage with
+# routed-estimate parasitics.
 
 source flow/lib/stage.tcl
 
@@ -19,8 +19,8 @@ barred_cells
 set ::clock_tree_built 1
 read_checked_sdc $sdc_func
 set_propagated_clock [all_clocks]
-if {[string match *_final $source]} {
-    read_spef $out/$source.spef
+if {$source eq "7_final"} {
+    read_spef $out/7_final.spef
 } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -global_routing

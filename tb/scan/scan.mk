@@ -2,8 +2,8 @@
 # scan.mk  Scan shift simulation of the partition and the top
 # ============================================================================
 
-SCAN_PORT_NETLIST ?= build/cad_port/8_final.v
-SCAN_TOP_NETLIST  ?= build/cad_top/8_final.v
+SCAN_PORT_NETLIST ?= build/cad_port/7_final.v
+SCAN_TOP_NETLIST  ?= build/cad_top/7_final.v
 SCAN_BUILD        ?= build/scansim
 SCAN_BAD_CHAIN    ?= 5
 

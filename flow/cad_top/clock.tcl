@@ -394,6 +394,229 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# The chains are stitched after global placement, before the tree, along a
+# serpentine that does not know the clock. On run r22's global route, 8,685
+# of the 11,861 links traced from flop to flop joined two flops on different
+# leaf nets, and hold repair had put 3,721 buffers on them and none on a
+# link within one leaf: 78% of the top's 4,779 hold buffers, packed at up to
+# 95% local density in u_tgt_out's cluster east of the banks and in the
+# strip below them, where detailed routing spent its time (run r25). Once
+# the tree stands, each domain is stitched again leaf by leaf: the leaves in
+# a serpentine of their centres through bands of leaf_band, and each leaf's
+# elements in the band's direction, so that about one link a leaf crosses
+# to another. The chains keep their ports, their port buffers and their
+# equal lengths, and a synchronizer's stages stay together, first stage
+# ahead.
+source flow/lib/scan.tcl
+set leaf_band 15.0
+
+# The net that the port's input buffers lead to, and the pin that the last
+# element drives: the input of the port's output buffers, or the port.
+proc chain_head_net {bterm} {
+    set net [$bterm getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+proc chain_tail_pin {bterm} {
+    set pin $bterm
+    set net [$bterm getNet]
+    while {1} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads + [llength [$net getBTerms]] != 1} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set pin [[$driver getInst] findITerm A]
+        set net [$pin getNet]
+    }
+    return $pin
+}
+
+proc leaf_of {inst} {
+    [[$inst findITerm CLK] getNet] getName
+}
+
+proc leaf_stitch {} {
+    global scan_chains leaf_band
+    set block [ord::get_db_block]
+    set band [ord::microns_to_dbu $leaf_band]
+
+    foreach {clock chains} $scan_chains {
+        set members($clock) {}
+    }
+    set stage2 {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match SDFH* $master] && ![string match DFFASRHQN* $master]} continue
+        set clocks {}
+        foreach port [scan_net_sources [[$inst findITerm CLK] getNet]] {
+            if {[dict exists $scan_chains $port]} {
+                lappend clocks $port
+            }
+        }
+        if {[llength $clocks] != 1} {
+            error "flop [$inst getName] is clocked from {$clocks}, not from one chain clock"
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^(.*)\.stage2_q((?:\[[0-9]+\])?)} $name -> path bit]} {
+            dict set stage2 "$path.stage2_q$bit" $inst
+            continue
+        }
+        lappend members([lindex $clocks 0]) $inst
+    }
+
+    set across 0
+    set links 0
+    foreach {clock chains} $scan_chains {
+        # Units by leaf: a synchronizer's first stage brings its second.
+        set leaves [dict create]
+        foreach inst $members($clock) {
+            set unit [list $inst]
+            if {[regexp {^(.*)\.stage1_q((?:\[[0-9]+\])?)} [string map {\\ {}} [$inst getName]] -> path bit]} {
+                set key "$path.stage2_q$bit"
+                if {![dict exists $stage2 $key]} {
+                    error "synchronizer stage [$inst getName] has no second stage"
+                }
+                lappend unit [dict get $stage2 $key]
+                dict unset stage2 $key
+            }
+            dict lappend leaves [leaf_of $inst] $unit
+        }
+        set keyed {}
+        dict for {leaf units} $leaves {
+            set xs 0.0
+            set ys 0.0
+            foreach unit $units {
+                lassign [[lindex $unit 0] getLocation] x y
+                set xs [expr {$xs + $x}]
+                set ys [expr {$ys + $y}]
+            }
+            set cx [expr {$xs / [llength $units]}]
+            set row [expr {int($ys / [llength $units] / $band)}]
+            lappend keyed [list $row [expr {$row % 2 ? -$cx : $cx}] $leaf]
+        }
+        set ordered {}
+        foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+            lassign $entry row along leaf
+            set placed {}
+            foreach unit [dict get $leaves $leaf] {
+                lassign [[lindex $unit 0] getLocation] x y
+                lappend placed [list [expr {$row % 2 ? -$x : $x}] $y $unit]
+            }
+            foreach item [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+                lappend ordered {*}[lindex $item 2]
+            }
+        }
+
+        # Equal slices, with a synchronizer pair never split between chains
+        set count [llength $chains]
+        set length [expr {int(ceil([llength $ordered] / double($count)))}]
+        set start 0
+        foreach chain $chains {
+            set end [expr {min($start + $length, [llength $ordered])}]
+            while {$end < [llength $ordered] && [regexp {\.stage2_q} [[lindex $ordered $end] getName]]} {
+                incr end
+            }
+            set elements [lrange $ordered $start [expr {$end - 1}]]
+            restitch_chain $chain $elements
+            for {set i 1} {$i < [llength $elements]} {incr i} {
+                incr links
+                if {[leaf_of [lindex $elements $i]] ne [leaf_of [lindex $elements $i-1]]} {
+                    incr across
+                }
+            }
+            flow_figure scan_chain_${chain}_flops [llength $elements]
+            set start $end
+        }
+    }
+    if {[dict size $stage2]} {
+        error "second stages without a first: [dict keys $stage2]"
+    }
+    flow_figure scan_links_across_leaves "$across of $links"
+    flow_figure scan_link_buffers_removed [remove_unloaded_buffers]
+}
+
+proc restitch_chain {chain elements} {
+    set block [ord::get_db_block]
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        error "scan chain $chain has no scan_in or scan_out port"
+    }
+    set previous [chain_head_net $input]
+    set tail [chain_tail_pin $output]
+    foreach inst $elements {
+        set scan_in [scan_input_pin $inst]
+        if {[$scan_in getNet] ne "NULL"} {
+            $scan_in disconnect
+        }
+        $scan_in connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_qn"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    $tail disconnect
+    $tail connect $previous
+}
+
+# Buffers that drove only scan inputs of the old order are left without a
+# load, and so are the buffers ahead of them.
+proc remove_unloaded_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set found {}
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {!$loads} {
+                lappend found $inst
+            }
+        }
+        if {![llength $found]} break
+        foreach inst $found {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+    }
+    return $removed
+}
+
+leaf_stitch
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Post-tree repair
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $setup_margin

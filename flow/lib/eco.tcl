@@ -227,20 +227,34 @@ foreach corner {SS FF} {
     read_spef -corner $corner $out/6_final.spef
 }
 
+# The round repairs on the first route's extraction, and every net is then
+# routed again (eco_route.tcl), which moves each figure on its own. Slack
+# and slew carry margins for that:
+#
+#   - Sign-off's extraction read up to 0.332 ns of data slew where the
+#     flow's read under 0.32 ns (run r17), and a 45-load net that the round
+#     left under 0.288 ns (its 10% margin) came out of the new route at
+#     0.338 ns (run r25). Slew and capacitance take a margin of 25%.
+#   - The worst setup path fell from +8.8 ps after repair to +0.5 ps
+#     (run r23) and to -4.1 ps (run r25) at sign-off, through a BUFx10 net
+#     of 107 loads. Setup takes a margin of 20 ps here, which 29 of 17,708
+#     endpoints were under at run r23's sign-off.
+#   - Hold keeps the level's routed margin: with the port budgets of
+#     sign-off (above), 4 ps left +2.2 ps at sign-off (run r25).
+set eco_slew_margin  25
+set eco_setup_margin 20.0
+
 # Case analysis holds scan_en and scan_mode, so repair treats their nets as
 # constants and leaves thousands of loads on one driver. They are repaired
 # with the case analysis lifted, and it is set again for timing repair.
-# Sign-off's extraction read up to 0.332 ns of data slew where the flow's
-# read under 0.32 ns (run r17), so slew and capacitance are repaired with a
-# margin of 10%.
 set test_ports [get_ports {scan_en scan_mode}]
 unset_case_analysis $test_ports
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 set_case_analysis 0 $test_ports
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 flow_figure eco_clock_pin_buffers \
     [repair_clock_pin_slew 50.0 BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 # The routed database is timed with its own extraction, at the margin that
 # setup.tcl gives each level (routed_hold_margin).
 repair_timing -hold -hold_margin $routed_hold_margin

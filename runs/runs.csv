@@ -35,7 +35,11 @@ r22,f2a8f2b,cad_port,tree and global route,0.0012,0.0,0.0040,0,,,outline fixed a
 r22,07dbe02,cad_top,tree and global route,0.0002,0.0,-0.0001,0,,,registered fill FIFO head; 42699 cells (38991 logic); partition pins 283.4-285.9 ps; own flops 472.4-501.3 ps; memories 485.0-506.8 ps; latest partition sink 505.2 ps; 412 branch and 5 region delay buffers; WNS -52.7 ps before repair; 2013 hold buffers at 2 ps; detailed route not finished
 r24,0590cd5,cad_port,mutants,,,,,,,28 of 30 and 20 of 20 in 514 s; survivor 100 caught by the lane gap frames of overflow; survivors 10 29; coverage 100% lines 99.68% branches
 r24,0590cd5,cad_top,mutants,,,,,,,29 of 30 and 17 of 20 in 1232 s; survivors 10 90 93 100 unchanged; bench 33 of 33 items; coverage 100% lines 99.66% branches
-r23,86d3161,cad_port,rebuild to ECO route,0.0088,0.0,0.0040,0,0,,empty build folder; every stage of r22 repeated exactly at 8 threads; detailed route 95 min (17795; 3460; 2701; 175; 25; 7; 6; 6; 0); ECO round 135 hold buffers at 4 ps, 208 tie cells, 7 slew buffers; every net routed again in 91 min (18282; 3691; 3039; 142; 24; 6; 6; 0)
+r23,86d3161,cad_port,rebuild to ECO route,0.0088,0.0,0.0040,0,0,,empty build folder; every stage of r22 repeated exactly at 8 threads; detailed route 95 min (17795; 3460; 2701; 175; 25; 7; 6; 6; 0); ECO round 135 hold buffers at 4 ps; 208 tie cells; 7 slew buffers; every net routed again in 91 min (18282; 3691; 3039; 142; 24; 6; 6; 0)
 r23,cdd4178,cad_port,sign-off of 7_final,0.0005,0.0,-0.0014,,0,,27 checks pass; slack fails on hold/func/FF -1.4 ps at scan_in[5] into u_window.tgt_data[114] SI (1 of 17100 endpoints); port skew 18.8 ps; clock slew 40.1 ps; IR 0.46%; 26.51 mW; mutants 28/30 and 20/20
 r23,710db47,cad_port,hold touch-up,0.0005,0.0,0.0013,,,,rerouted extraction read hold +1.3 ps; 66 hold buffers at 4 ps; 132 nets routed in place; first pass 1049 violations; second pass stopped on DRT-1231 at u_parser.skid_q[0][86] SI after 59 min; stage taken out (3da93bf)
 r23,86d3161,cad_top,detailed route,,,,,348,,8 passes (33588; 8411; 6831; 1316; 765; 500; 396; 348) in about 4 h beside the partition; not finished at the record
+r25,2528b78,cad_port,ECO round and route,0.0088,0.0,0.0040,,0,,SDC read after the extraction and input hold from the FF mean register; before the round -4.8 ps setup and -5.6 ps hold (-1.8 ps with the old reference); 135 hold buffers at 4 ps; 208 tie cells; 7 slew buffers; every net routed again in 119 min beside the top (18263; 3871; 2931; 105; 2; 2; 0)
+r25,10565b7,cad_port,sign-off of 7_final (r25a),-0.0041,-0.0041,0.0023,,0,,26 checks pass; hold +2.3 ps at FF; setup -4.1 ps at u_parser.window_q[97] (+8.8 ps after repair); slew 0.338 ns on 15 loads of net1557 (45 loads); IR 0.46%; 26.51 mW
+r25,10565b7,cad_top,tree and global route,0.0003,0.0,0.0018,0,,,scan chains stitched again by clock leaf after the tree: 1427 of 11911 links across leaves (8685 of 11861 before); hold buffers 883 at the tree stage; 230 in shift mode; 215 at global route (4779 in all before); 965395 um of global-route wire
+r25,10565b7,cad_top,detailed route,,,,,,,first pass 36342 violations in 53 min (33588 in r23); second pass at 8760 at 100% when stopped after 3 h; no routed database

@@ -43,3 +43,5 @@ r25,2528b78,cad_port,ECO round and route,0.0088,0.0,0.0040,,0,,SDC read after th
 r25,10565b7,cad_port,sign-off of 7_final (r25a),-0.0041,-0.0041,0.0023,,0,,26 checks pass; hold +2.3 ps at FF; setup -4.1 ps at u_parser.window_q[97] (+8.8 ps after repair); slew 0.338 ns on 15 loads of net1557 (45 loads); IR 0.46%; 26.51 mW
 r25,10565b7,cad_top,tree and global route,0.0003,0.0,0.0018,0,,,scan chains stitched again by clock leaf after the tree: 1427 of 11911 links across leaves (8685 of 11861 before); hold buffers 883 at the tree stage; 230 in shift mode; 215 at global route (4779 in all before); 965395 um of global-route wire
 r25,10565b7,cad_top,detailed route,,,,,,,first pass 36342 violations in 53 min (33588 in r23); second pass at 8760 at 100% when stopped after 3 h; no routed database
+r25,19ce791,cad_port,ECO round and route (r25b),0.0227,0.0,0.0040,,0,,ECO margins 20 ps setup; 4 ps hold; 25% slew; 6 VT swaps; 35 slew buffers; 135 hold buffers; 535 changed cells; every net routed again in 121 min (18268; 3750; 2953; 116; 20; 2; 2; 0)
+r25,68f3e7c,cad_port,sign-off of 7_final (r25b),-0.0068,-0.0333,-0.0001,,0,,27 checks pass; setup -6.8 ps on 7 endpoints (u_parser.window_q[7] to window_q[41] through a BUFx10 on 58 loads); hold -0.1 ps at scan_in[4] into u_rob.req_valid SI; slew passes; IR 0.46%; 26.51 mW; clock slew 41.2 ps; mutants 28/30 and 20/20; shift simulation SCAN PASS

@@ -40,18 +40,22 @@ SS and FF, SPEF first, FF mean reference    not run     -1.36 ps
 Sign-off (FF alone, its own extraction)     not run     -1.36 ps
 ==========================================  ==========  ==========
 
-The full reroute moved that endpoint by 3.3 ps, and the other 5,032
-endpoints under 12 ps by -2.9 ps at their 0.1% point (-5.7 ps at most, on
-a register-file data pin). The other 6.7 ps came from the input budget.
+In the sessions of FF alone the full reroute moved that endpoint by 3.3
+ps, and the other 5,032 endpoints under 12 ps by -2.9 ps at their 0.1%
+point (-5.7 ps at most, on a register-file data pin). The 6.0 ps between
+the round's +4.0 ps and the -2.0 ps of FF alone on the same database came
+from the input budget.
 The SDC counts port delays from the register nearest the mean clock
 arrival (``at_mean_arrival``), which it chooses when it is read. In the
 ECO round the SDC was read before the extraction, and with SS and FF
 loaded the chosen register (``u_deskew.queue_data_q[133]``) is the one
 nearest the mean at both corners: at FF its clock came at 124.98 ps, where
 the register that sign-off chooses at FF
-(``u_lane1.u_write_gray_sync.stage1_q[0]``) comes at 122.27 ps. Each input
-therefore changed 2.7 to 6.7 ps later in the round than at sign-off, and
-hold repair on every core input was that much short.
+(``u_lane1.u_write_gray_sync.stage1_q[0]``) comes at 122.27 ps, and the
+one that a session of FF alone chose before the extraction at 118.26 ps.
+Each input therefore changed 2.7 ps later in the round than at sign-off
+(6.7 ps later than in that session), and hold repair on every core input
+was that much short.
 
 Fix (``flow/lib/eco.tcl``, commit ``2528b78``): the round reads the
 extraction first and the SDC after it, as sign-off does, and then sets

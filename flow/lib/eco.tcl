@@ -21,9 +21,9 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # The SDC counts port delays from the register nearest the mean clock
 # arrival, chosen when the SDC is read. Sign-off reads the extraction first
 # and times one corner a session. Read before the extraction, this round
-# took its reference at the fast corner 6.7 ps later than sign-off's, so
-# it left scan_in[5] into u_window.tgt_data[114] at +4.0 ps where sign-off
-# read -1.4 ps (run r23). The extraction is therefore read first, and each
+# took its reference at the fast corner 2.7 ps later than sign-off's, and
+# with the reroute's 3.3 ps it left scan_in[5] into u_window.tgt_data[114]
+# at +4.0 ps where sign-off read -1.4 ps (run r23). The extraction is therefore read first, and each
 # input's -min delay is set a second time from the register nearest the
 # fast corner's own mean; hold takes the earlier of the two arrivals. On
 # run r23's final database this session then read -1.36 ps at that

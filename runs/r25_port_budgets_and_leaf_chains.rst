@@ -223,8 +223,10 @@ Unchecked
   pass was not faster, and the cause of the slow passes (M2 end-of-line
   keep-out and shorts spread over the die) was not found.
 * The leaf-ordered stitch is the top's only. The partition keeps the
-  order of global placement, and its hold buffers on scan links were not
-  counted.
+  order of global placement: on its global route (``5_1_grt``), 1,788 of
+  its 4,015 hold buffers sit on scan links between flops on different
+  leaves (``u_rob`` 728, ``u_parser`` 441), and none on a link within one
+  leaf.
 * The leaf-ordered stitch repeats the member and slice code of
   ``scan_stitch`` in ``flow/lib/scan.tcl``; moving it there would rebuild
   both levels from placement and was left for the run that gives the

@@ -3,12 +3,19 @@
 # bump_sources.py  Flip-chip bump feed points on the top's M9 rails
 # ============================================================================
 # Run: openroad -python -no_init -exit scripts/bump_sources.py TOP.odb OUT.toml
+#
+# Each bump is a square pad of PAD_UM on a 50 um grid for each supply, the
+# second supply shifted by half a pitch. The pad stands centred on the rail
+# nearest its grid column and joins every rail of its own net that runs
+# under it, so each such rail gets feed points every STEP_UM along the pad.
 
 import sys
 
 import odb
 
 PITCH_UM = 50.0
+PAD_UM = 16.0
+STEP_UM = 2.0
 LAYER = "M9"
 
 
@@ -28,9 +35,6 @@ def rails(block, net_name):
 
 
 def points(block, boxes, phase_um):
-    # Rails run the length of the die. Bumps stand on a 50 um grid for
-    # each supply, the second supply shifted by half a pitch, so every
-    # rail nearest a grid column gets a point at every grid row.
     scale = block.getDbUnitsPerMicron()
     vertical = (boxes[0].xMax() - boxes[0].xMin()) < (boxes[0].yMax() - boxes[0].yMin())
     die = block.getDieArea()
@@ -39,22 +43,31 @@ def points(block, boxes, phase_um):
 
     centres = sorted({((b.xMin() + b.xMax()) if vertical else (b.yMin() + b.yMax())) / 2 / scale
                       for b in boxes})
-    chosen = []
+    pads = []
     column = phase_um
     while column < span:
         nearest = min(centres, key=lambda centre: abs(centre - column))
-        if nearest not in chosen and abs(nearest - column) < PITCH_UM / 2:
-            chosen.append(nearest)
+        if nearest not in pads and abs(nearest - column) < PITCH_UM / 2:
+            pads.append(nearest)
         column += PITCH_UM
 
+    half = PAD_UM / 2
+    steps = int(round(PAD_UM / STEP_UM))
     result = []
-    for centre in chosen:
+    bumps = 0
+    for pad in pads:
+        covered = [centre for centre in centres if abs(centre - pad) <= half]
         along = phase_um
         while along < length:
-            x, y = (centre, along) if vertical else (along, centre)
-            result.append((round(x, 3), round(y, 3)))
+            for centre in covered:
+                for step in range(steps + 1):
+                    offset = along - half + step * STEP_UM
+                    if 0 <= offset <= length:
+                        x, y = (centre, offset) if vertical else (offset, centre)
+                        result.append((round(x, 3), round(y, 3)))
+            bumps += 1
             along += PITCH_UM
-    return result
+    return bumps, result
 
 
 def main():
@@ -68,10 +81,10 @@ def main():
         "[power]",
     ]
     for net_name, phase in (("VDD", PITCH_UM / 2), ("VSS", PITCH_UM)):
-        found = points(block, rails(block, net_name), phase)
+        bumps, found = points(block, rails(block, net_name), phase)
         entries = ", ".join(f'["{LAYER}", {x}, {y}]' for x, y in found)
         lines.append(f"sources.{net_name} = [{entries}]")
-        print(f"bump_sources: {net_name} {len(found)} points")
+        print(f"bump_sources: {net_name} {bumps} bumps, {len(found)} points")
     with open(out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

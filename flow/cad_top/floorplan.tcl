@@ -135,12 +135,22 @@ tapcell -distance $tap_distance \
 # Power grid
 # ----------------------------------------------------------------------------
 # Straps: layer, width, spacing, pitch and offset (um)
+#
+# The top's static drop was 5.22% on VDD and 5.76% on VSS at SS with M8 and
+# M9 straps every 25 um and each bump fed at one point (run r27), against
+# its 2% share, worst over the bank row. Read again by sign-off on copies
+# of that routed top with each bump fed as a 16 um pad over the rails of
+# its net beneath it (scripts/bump_sources.py), the drop was 2.65% / 3.11%
+# with straps every 25 um, 1.73% / 1.88% every 12.5 um and 1.19% / 1.24%
+# every 6.25 um (run r28). M8 and M9 carry no signals, so the mesh takes
+# the 6.25 um pitch, which leaves room for the drop of a layout that
+# differs from run r27's.
 set straps {
     {M5  0.120  0.072   5.40  0.60}
     {M6  0.288  0.096   5.40  0.60}
     {M7  0.544  0.128  10.80  2.00}
-    {M8  1.600  0.400  25.00  5.00}
-    {M9  1.600  0.400  25.00  5.00}
+    {M8  1.600  0.400   6.25  5.00}
+    {M9  1.600  0.400   6.25  5.00}
 }
 
 # V6 and V8 cuts at the default pitch break the deck's cut spacing.

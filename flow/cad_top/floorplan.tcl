@@ -206,35 +206,70 @@ if {$root_mux eq ""} {
     error "no driver on [$root_net getName]"
 }
 
-set root_y [ord::microns_to_dbu [snap [expr {[lindex $root_site 1] - $core_margin}] $row_pitch]]
-set root_y [expr {$root_y + [ord::microns_to_dbu $core_margin]}]
-set root_x [ord::microns_to_dbu [snap [lindex $root_site 0] $site_step]]
-foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $root_y} {
-        set root_orient [$row getOrient]
-    }
-}
-set root_width [[$root_mux getMaster] getWidth]
-set root_height [[$root_mux getMaster] getHeight]
-set step [ord::microns_to_dbu $site_step]
-set blocked 1
-while {$blocked} {
-    set blocked 0
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-        set box [$inst getBBox]
-        if {[$box xMin] < $root_x + $root_width && $root_x < [$box xMax] &&
-            [$box yMin] < $root_y + $root_height && $root_y < [$box yMax]} {
-            set root_x [expr {$root_x + $step}]
-            set blocked 1
-            break
+# Fixes a cell at the first free site from (x, y) um eastward, in the row
+# that holds y, with the row's orientation.
+proc fix_at_free_site {block inst x y} {
+    global row_pitch site_step core_margin
+    set site_y [ord::microns_to_dbu [snap [expr {$y - $core_margin}] $row_pitch]]
+    set site_y [expr {$site_y + [ord::microns_to_dbu $core_margin]}]
+    set site_x [ord::microns_to_dbu [snap $x $site_step]]
+    set orient ""
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $site_y} {
+            set orient [$row getOrient]
         }
     }
+    if {$orient eq ""} {
+        error "no row at y = $y um for [$inst getName]"
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set step [ord::microns_to_dbu $site_step]
+    set blocked 1
+    while {$blocked} {
+        set blocked 0
+        foreach other [$block getInsts] {
+            if {[$other getPlacementStatus] in {NONE UNPLACED}} continue
+            set box [$other getBBox]
+            if {[$box xMin] < $site_x + $width && $site_x < [$box xMax] &&
+                [$box yMin] < $site_y + $height && $site_y < [$box yMax]} {
+                set site_x [expr {$site_x + $step}]
+                set blocked 1
+                break
+            }
+        }
+    }
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus FIRM
+    return [list [ord::dbu_to_microns $site_x] [ord::dbu_to_microns $site_y]]
 }
-$root_mux setOrient $root_orient
-$root_mux setLocation $root_x $root_y
-$root_mux setPlacementStatus FIRM
-flow_figure clock_root "[$root_mux getName] at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]"
+
+lassign [fix_at_free_site $block $root_mux {*}$root_site] root_x root_y
+flow_figure clock_root "[$root_mux getName] at $root_x $root_y"
+
+# ----------------------------------------------------------------------------
+# Reset pipeline
+# ----------------------------------------------------------------------------
+# Each partition's core reset leaves the last stage of its own pipeline
+# chain (cad_clk_rst), and the chains exist so that each can stand by its
+# unit. Placed freely, port 3's last stage stood at the west end beside the
+# synchronizer, and read flat its path into u_port3's deskew missed setup
+# by 34.4 ps at SS on 330 ps of wire and buffers across the die (run r27).
+# The last stage of each partition's chain is fixed below the partition's
+# core_rst_n pin, in the band, and the placer keeps the stage before it
+# between the synchronizer and there.
+foreach name $ports {
+    set index [string range $name end end]
+    set flop [$block findInst [format {u_clk_rst.g_pipe\[%s\].stage_q\[1\]$_DFF_PN0_} $index]]
+    if {$flop eq "NULL"} {
+        error "no last reset pipeline stage for $name"
+    }
+    set pin [[[$block findInst $name] findITerm core_rst_n] getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [$pin yMin]]
+    flow_figure reset_stage_$index "[fix_at_free_site $block $flop $pin_x [expr {$pin_y - $reset_stage_drop}]]"
+}
 
 # ----------------------------------------------------------------------------
 # Checks

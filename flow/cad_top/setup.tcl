@@ -49,6 +49,10 @@ set trunk_width        {M4 0.072 M5 0.072 M6 0.096 M7 0.096}
 set trunk_spacing      {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set trunk_wire_layer   M7
 set htree_drop         6.0
+
+# The last stage of each partition's reset pipeline stands this far below
+# the partition's core_rst_n pin (floorplan.tcl).
+set reset_stage_drop   4.0
 set tree_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set free_bin           15.0
 set free_buffer        BUFx8_ASAP7_75t_SL

@@ -83,9 +83,44 @@ set split_x [expr {([lindex $pins 2] + [lindex $pins 4]) / 2}]
 set west_x  [expr {([lindex $pins 0] + [lindex $pins 2]) / 2}]
 set east_x  [expr {([lindex $pins 4] + [lindex $pins 6]) / 2}]
 
+# The rise north from the root mux runs in the first gap between the
+# vertical supply straps of the trunk's layer east of the mux. Along the
+# mux's own column, under the strap pair at the die's west edge, its first
+# 117 um routed on M3 and took 71.9 ps at SS, against 39.2 ps for the next
+# stage of the same length on M6 (run r27).
+proc free_column {block layer x} {
+    set edges {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                if {[$box getDX] < [$box getDY]} {
+                    lappend edges [list [$box xMin] [$box xMax]]
+                }
+            }
+        }
+    }
+    if {![llength $edges]} {
+        error "no vertical $layer straps to find a trunk column between"
+    }
+    set edges [lsort -integer -index 0 [lsort -unique $edges]]
+    set clear [ord::microns_to_dbu 1.0]
+    set last [lindex $edges 0 1]
+    foreach edge [lrange $edges 1 end] {
+        lassign $edge low high
+        if {$low - $last > 2 * $clear && ($low + $last) / 2 > $x} {
+            return [expr {($low + $last) / 2}]
+        }
+        set last [expr {max($last, $high)}]
+    }
+    error "no gap in the $layer straps east of $x"
+}
+
 lassign [$root_mux getLocation] root_x root_y
+set rise_x [free_column $block $trunk_wire_layer $root_x]
+flow_figure trunk_rise_x_um [format %.2f [ord::dbu_to_microns $rise_x]]
 set rise [expr {$htree_y - $root_y}]
-set trunk_length [expr {$rise + $split_x - $root_x}]
+set trunk_length [expr {$rise + $split_x - $rise_x}]
 set segments [expr {int(ceil([ord::dbu_to_microns $trunk_length] / $trunk_repeat))}]
 flow_figure trunk_um [format %.0f [ord::dbu_to_microns $trunk_length]]
 flow_figure branch_um [format %.0f [ord::dbu_to_microns [expr {[lindex $pins 6] - $split_x + [lindex $pins 7] - $htree_y}]]]
@@ -120,17 +155,17 @@ foreach iterm [concat {*}$region_sinks] {
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# Repeaters are spread evenly along the path north from the root mux to the
-# band and then east to the split, the first one beside the mux.
+# Repeaters are spread evenly along the path north from the rise column to
+# the band and then east to the split, the first one beside the mux.
 set net $root_net
 set trunk_nets [list $root_net]
 for {set index 0} {$index < $segments} {incr index} {
     set along [expr {$index * $trunk_length / $segments}]
     if {$along <= $rise} {
-        set x $root_x
+        set x $rise_x
         set y [expr {$root_y + $along}]
     } else {
-        set x [expr {$root_x + $along - $rise}]
+        set x [expr {$rise_x + $along - $rise}]
         set y $htree_y
     }
     set net [add_clock_buffer core_clk_trunk_[expr {$index + 1}] $trunk_buffer $x $y $net]

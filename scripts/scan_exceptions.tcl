@@ -273,7 +273,8 @@ foreach port [lsort -dictionary [lmap object $scan_out_ports {get_full_name $obj
 # Shift exceptions
 # ----------------------------------------------------------------------------
 # Every path exception of the shift constraints must end at the D pin of an
-# SDFH, which SE deselects in shift. The exceptions are recorded as the
+# SDFH, which SE deselects in shift, or name input ports whose whole cone
+# ends so (below). The exceptions are recorded as the
 # constraints are read, with the partitions' netlists linked, so that those
 # written for a flat read are judged too. The timer reads the calling frame's
 # command as a list, so the recorder passes the call on as one.
@@ -300,10 +301,54 @@ if {![llength $exceptions]} {
     cannot "$shift_sdc sets no path exception"
 }
 
+# An exception that names only ports -from is judged by its whole fanout
+# cone, read flat: every timing endpoint that the ports reach through any
+# logic must be an SDFH D pin or the functional leg (B1, B2) of a scan mux,
+# both of which scan_en deselects in shift.
+proc deselected_in_shift {pin} {
+    set name [get_full_name $pin]
+    if {[string match SDFH* [cell_name $pin]] && [pin_name $pin] eq "D"} {
+        return 1
+    }
+    set mux [file dirname $name]
+    expr {[pin_name $pin] in {B1 B2} && [info exists ::scan_legs($mux/A2)]}
+}
+
+proc cone_endpoints {start} {
+    set seen [dict create]
+    set ends {}
+    set waiting [list $start]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting pin]
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {$pin ne $start && [deselected_in_shift $pin]} {
+            lappend ends $pin
+            continue
+        }
+        set onward {}
+        foreach edge [edges $pin out] {
+            lassign $edge role other
+            if {$role in {wire combinational}} {
+                lappend onward $other
+            }
+        }
+        if {[llength $onward]} {
+            lappend waiting {*}$onward
+        } elseif {[$pin is_top_level_port] || [$pin is_load]} {
+            lappend ends $pin
+        }
+    }
+    return $ends
+}
+
 foreach exception $exceptions {
     lassign $exception command site arguments
     set ends {}
     set wrong {}
+    set from_ports {}
+    set has_to 0
     for {set at 0} {$at < [llength $arguments]} {incr at} {
         set word [lindex $arguments $at]
         if {$word in {-to -rise_to -fall_to}} {
@@ -322,15 +367,36 @@ foreach exception $exceptions {
         } elseif {$word in {-through -rise_through -fall_through}} {
             lappend wrong "$word"
             incr at
-        } elseif {$word in {-from -rise_from -fall_from -comment}} {
+        } elseif {$word in {-from -rise_from -fall_from}} {
             incr at
+            foreach object [lindex $arguments $at] {
+                if {![catch {sta::get_port_pin $object} pin] && $pin ne "NULL"} {
+                    lappend from_ports $pin
+                }
+            }
+        } elseif {$word eq "-comment"} {
+            incr at
+        }
+        if {$word in {-to -rise_to -fall_to}} {
+            set has_to 1
+        }
+    }
+    if {!$has_to && [llength $from_ports]} {
+        foreach port $from_ports {
+            foreach end [cone_endpoints $port] {
+                if {[deselected_in_shift $end]} {
+                    lappend ends [get_full_name $end]
+                } else {
+                    lappend wrong "[get_full_name $end] ([cell_name $end])"
+                }
+            }
         }
     }
     if {![llength $ends] && ![llength $wrong]} {
         lappend wrong "no -to pins"
     }
     result "shift exception $command at $site" [expr {![llength $wrong]}] \
-        "[llength $ends] SDFH D pins[expr {[llength $wrong] ? ", and [join [lrange $wrong 0 4] {, }]" : ""}]"
+        "[llength $ends] SDFH D pins or scan mux functional legs[expr {[llength $wrong] ? ", and [join [lrange $wrong 0 4] {, }]" : ""}]"
 }
 
 puts "[expr {$failed ? "FAIL" : "PASS"}] scan_exceptions: $failed failed"

@@ -155,5 +155,6 @@ own-scripts-bad: own-scripts-bad-inputs flow-libs
 	$(call own_expect_fail,scan_exceptions_output,env $(SCAN_BAD) $(OWN_STA) scripts/scan_exceptions.tcl,^FAIL scan_out\[1\]: driven by u_port0/scan_out_gate); \
 	$(call own_expect_fail,scan_exceptions_enable,env $(SCAN_BAD) $(OWN_STA) scripts/scan_exceptions.tcl,^FAIL scan enable of scan flops: .*u_port0/third_q/SE); \
 	$(call own_expect_fail,scan_exceptions_end,env $(SCAN_BAD) $(OWN_STA) scripts/scan_exceptions.tcl,^FAIL shift exception .*top_second_q/SI); \
+	$(call own_expect_fail,scan_exceptions_cone,env $(SCAN_BAD) $(OWN_STA) scripts/scan_exceptions.tcl,^FAIL shift exception .*u_port0/third_q/SI); \
 	$(call own_expect_fail,scan_exceptions_missing,env TOP_NETLIST=$(OWN_BAD_DIR)/none.v PORT_NETLIST= $(OWN_STA) scripts/scan_exceptions.tcl,^FAIL scan_exceptions: no netlist); \
 	exit $$failed

@@ -88,6 +88,20 @@ set answer_capture [get_pins {u_regs.apb_prdata*/D u_regs.apb_pslverr*/D}]
 set_false_path -hold -from $held_answer -to $answer_capture
 
 # ----------------------------------------------------------------------------
+# Lane data
+# ----------------------------------------------------------------------------
+# In shift the lane data inputs carry nothing that a flop keeps: read flat,
+# every timing endpoint that they reach is the D pin of an SDFH or the
+# functional leg of a scan mux, both of which scan_en deselects. The lane
+# flops take scan_clk through the partitions' scan_clk pins and lane clock
+# muxes, and read flat, the hold check at those D pins against the inputs'
+# shift budget, which counts from the top's mean scan_clk arrival, missed by
+# 171.3 ps at SS (run r27). The hold check from these inputs is removed in
+# shift; setup keeps the whole scan period. make own-scan-exceptions proves
+# the endpoints of their whole fanout cone.
+set_false_path -hold -from [get_ports {p*_l*_rx_block p*_l*_rx_valid}]
+
+# ----------------------------------------------------------------------------
 # Lane crossings, flat
 # ----------------------------------------------------------------------------
 # Read flat, the lane flops take scan_clk through the partition's scan_clk

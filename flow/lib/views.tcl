@@ -17,7 +17,8 @@ read_db $out/$source.odb
 barred_cells
 
 set ::clock_tree_built 1
-read_checked_sdc $sdc_func
+# Both modes at once: the top reads one view a corner in each of its modes.
+read_checked_sdc constraints/views/$design.sdc
 set_propagated_clock [all_clocks]
 if {$source eq "7_final"} {
     read_spef $out/7_final.spef

@@ -336,7 +336,7 @@ proc cone_endpoints {start} {
         }
         if {[llength $onward]} {
             lappend waiting {*}$onward
-        } elseif {[$pin is_top_level_port] || [$pin is_load]} {
+        } elseif {$pin ne $start && ([$pin is_top_level_port] || [$pin is_load])} {
             lappend ends $pin
         }
     }

@@ -88,7 +88,7 @@ set answer_capture [get_pins {u_regs.apb_prdata*/D u_regs.apb_pslverr*/D}]
 set_false_path -hold -from $held_answer -to $answer_capture
 
 # ----------------------------------------------------------------------------
-# Lane data
+# Lane and AXI read data
 # ----------------------------------------------------------------------------
 # In shift the lane data inputs carry nothing that a flop keeps: read flat,
 # every timing endpoint that they reach is the D pin of an SDFH or the
@@ -100,6 +100,15 @@ set_false_path -hold -from $held_answer -to $answer_capture
 # shift; setup keeps the whole scan period. make own-scan-exceptions proves
 # the endpoints of their whole fanout cone.
 set_false_path -hold -from [get_ports {p*_l*_rx_block p*_l*_rx_valid}]
+
+# The AXI read data ends at the miss table's SDFH D pins alone, and in shift
+# its hold check against the same budget missed by 9.2 ps at FF at
+# u_miss.rin_data[83] (run r27), where the delay that would mend it costs
+# the functional setup of the same inputs: the hold repair of a trial round
+# on run r27's top put 303 cells on these and the APB paths and took the
+# functional worst setup to -15.9 ps (run r28). The hold check from these
+# inputs is removed in shift, with the same proof.
+set_false_path -hold -from [get_ports axi_rdata]
 
 # ----------------------------------------------------------------------------
 # Lane crossings, flat

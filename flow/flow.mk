@@ -155,9 +155,11 @@ sources-top: $(TOP_DIR)/2_floorplan.odb
 # Placement to GDS, the same stages at both levels
 # ----------------------------------------------------------------------------
 # $(call back_end,LEVEL,DIR,SETUP,SDC,CLOCK_SCRIPT,EXTRA_VIEWS,CLOCK_LIBRARY,
-#        ECO_VIEWS,EARLY_ENV)
+#        ECO_VIEWS,EARLY_ENV,ECO_SCRIPTS)
 # At the top, placement to the routed database read the partition's early
 # views (EARLY_ENV), and the ECO round reads its final ones (ECO_VIEWS).
+# A level with its own ECO_SCRIPTS runs the first of them, given the
+# OpenROAD command, in place of flow/lib/eco.tcl, and the rest are its inputs.
 define back_end
 $(2)/3_1_gpl.odb: $(2)/2_floorplan.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/3_1_gpl --log $(2)/logs/3_1_gpl.log \
@@ -210,9 +212,9 @@ $(2)/6_final.gds: $(2)/6_final.odb $(6) FORCE
 $(2)/7_1_eco.odb: $(2)/6_final.odb $(8) FORCE
 	@$$(STAGE) --stamp $(2)/stamps/7_1_eco --log $(2)/logs/7_1_eco.log \
 	  --inputs $$< $(2)/6_final.spef $$(FLOW_LIB) flow/lib/eco.tcl flow/lib/budgets.tcl flow/lib/corners.tcl \
-	    $(3) $(4) $(8) \
+	    $(3) $(4) $(8) $(10) \
 	  --outputs $$@ $$(STAGE_ENV) -- \
-	  env BLOCK=$(1) $$(RUN_OR) flow/lib/eco.tcl
+	  env BLOCK=$(1) $(if $(10),$(firstword $(10)) $$(RUN_OR),$$(RUN_OR) flow/lib/eco.tcl)
 
 $(2)/7_2_route.odb: $(2)/7_1_eco.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/7_2_route --log $(2)/logs/7_2_route.log \
@@ -235,7 +237,7 @@ $(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
 endef
 
 $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,,flow/lib/gates.tcl))
-$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT)))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT),flow/cad_top/eco.sh flow/cad_top/eco_mode.tcl))
 
 gpl-port: $(PORT_DIR)/3_1_gpl.odb
 place-port: $(PORT_DIR)/3_place.odb

@@ -1,0 +1,124 @@
+# ============================================================================
+# eco_mode.tcl  Hold repair of the top in one mode, after the levels' round
+# ============================================================================
+# Run: env BLOCK=cad_top ECO_MODE=shift|func openroad ... eco_mode.tcl
+#
+# The levels' round (flow/lib/eco.tcl) repairs the functional mode only and
+# keeps the routed hold margin of 2 ps. At the top that left hold misses at
+# the fast corner after the reroute: -4.2 ps in functional mode on 31
+# endpoints, -9.2 ps in shift mode on 58 (axi_rdata[83] into
+# u_miss.rin_data[83]), and an output hold miss in shift of -49.1 ps at
+# apb_prdata[1], where the APB flops take scan_clk well before the mean
+# arrival that the shift budgets count from (run r27). Two more sessions of
+# the round follow it, since OpenROAD holds one mode's constraints and the
+# port budgets' reference pins cannot be taken back within a session: hold
+# in shift mode, then hold in functional mode again, both with a margin for
+# the reroute. Each reads the round's database and writes it back.
+
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/lib/budgets.tcl
+
+set mode $::env(ECO_MODE)
+if {$mode ni {shift func}} {
+    error "ECO_MODE is $mode, not shift or func"
+}
+
+# The full reroute after the round moved functional hold paths by up to
+# 6.2 ps (run r27).
+set eco_mode_hold_margin 8.0
+
+# ----------------------------------------------------------------------------
+# Database and timing
+# ----------------------------------------------------------------------------
+# Nets that the first round made have no extraction and take the placement
+# estimate; every other net takes its extraction from 6_final, read before
+# the constraints as load_routed_corners does (budgets.tcl).
+read_views_corners {SS FF}
+read_db $out/7_1_eco.odb
+barred_cells
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    read_spef -corner $corner $out/6_final.spef
+}
+set ::clock_tree_built 1
+read_checked_sdc [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
+set_propagated_clock [all_clocks]
+flow_figure hold_reference_input_delays_$mode [hold_reference_delays FF]
+report_setup_figures eco_${mode}_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The cells in place are locked while the new and resized ones are
+# legalized, as in the first round.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+set pin_counts [dict create]
+foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+# In functional mode setup is repaired first, at the first round's margin,
+# in case the shift session's delay cells took any of it.
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 20.0
+}
+repair_timing -hold -hold_margin $eco_mode_hold_margin
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Every net on a new or resized cell, and every net whose pin count changed,
+# loses its wires, so that the incremental global route guides it again.
+set unrouted 0
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != $count} {
+        lappend nets $net
+    }
+}
+foreach net [lsort -unique $nets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+flow_figure eco_${mode}_changed_cells [llength $changed]
+flow_figure eco_${mode}_nets_unrouted $unrouted
+
+global_route -end_incremental -congestion_report_file $reports/7_1_eco_${mode}_congestion.rpt
+report_setup_figures eco_${mode}_after
+write_db $out/7_1_eco.odb

@@ -147,19 +147,22 @@ signals on M1 to M7, and M8 and M9 carry its supply mesh (section 4).
 
 The block has one supply, ``VDD``, with its ground ``VSS``. The partitions
 carry straps on M5 and M6 with M6 supply pins, the top joins them with M7
-straps, and M8 and M9 form the top's mesh. The M9 rails run north to south,
-1.6 um wide, and they are the block's supply pins. The block expects
-flip-chip bumps on its M9 rails, on a 50 um grid for each supply with the
-``VSS`` grid shifted by half a pitch, each bump on the rail nearest its grid
-point. The IR analysis feeds the grid at the bump points listed in the
-following table, whose coordinates count from the die's southwest corner.
-The chip's bump map must put a bump on each of them.
+straps, and M8 and M9 form the top's mesh, with 1.6 um straps of each supply
+every 6.25 um. The M9 rails run north to south, and they are the block's
+supply pins. The block expects flip-chip bumps on its M9 rails, on a 50 um
+grid for each supply with the ``VSS`` grid shifted by half a pitch, each
+bump a 16 um square pad centred on the rail of its supply nearest its grid
+point and joined to every rail of that supply beneath it (three rails, two
+at the east end). The IR analysis feeds each such rail every 2 um along the
+pad. The pad centres are listed in the following table, whose coordinates
+count from the die's southwest corner. The chip's bump map must put a pad
+of at least that size on each of them.
 
 ======  =====  ==================================================  ==========================  ======
-Supply  Layer  Columns, x (um)                                     Rows, y (um)                Points
+Supply  Layer  Pad centres, x (um)                                 Pad centres, y (um)         Bumps
 ======  =====  ==================================================  ==========================  ======
-VDD     M9     33.08 to 433.08 in steps of 50, and 458.08          25 to 225 in steps of 50    50
-VSS     M9     56.08 to 456.08 in steps of 50                      50 to 200 in steps of 50    36
+VDD     M9     26.83 to 476.83 in steps of 50                      25 to 225 in steps of 50    50
+VSS     M9     49.83 to 449.83 in steps of 50                      50 to 200 in steps of 50    36
 ======  =====  ==================================================  ==========================  ======
 
 The points follow from the top's floorplan (``make sources-top``), and CI
@@ -349,7 +352,12 @@ extracted at nominal RC, and it serves SS, TT and FF alike.
 --------------------------------
 
 Each Liberty view is written in an OpenROAD session with only its own corner
-loaded, from the final database, its SPEF and the functional constraints.
+loaded, from the final database, its SPEF and constraints that hold both
+modes at once (``constraints/views/cad_port.sdc`` for the partition): the
+functional clocks, and ``scan_clk`` as a clock of its own with ``scan_mode``
+left free, so that each lane flop has arcs to its lane clock pin and to the
+``scan_clk`` pin. The chip times the partition in either mode with the same
+view.
 With several corners loaded, the fast view would take the slow corner's
 clock-to-output and hide hold misses at the level above. The input driver of
 the constraints is left out of these sessions, because the timing model

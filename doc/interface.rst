@@ -138,6 +138,9 @@ Pin                           Timing in shift
 ``scan_mode``, ``scan_en``    Static at 1
 ``scan_in`` and other inputs  3.0 ns input delay, changing no earlier than the
                               clock
+``p<P>_l<L>_rx_block``,       3.0 ns input delay, and free to change at any
+``p<P>_l<L>_rx_valid``,       time before it: every flop that they reach
+``axi_rdata``                 samples its scan input in shift
 ``scan_out`` and outputs      3.0 ns output delay, held until the clock
 ``p<P>_l<L>_rx_clk``          Not used, since the partitions' clock muxes select
                               ``scan_clk``

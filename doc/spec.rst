@@ -676,7 +676,12 @@ Partitions route signals on M1 to M5 and carry supply straps on M5 and M6,
 with M6 supply pins. The top routes signals on M1 to M7, joins the
 partitions' M6 pins with M7 straps, and carries M8 and M9 as a supply mesh.
 The block is fed from flip-chip bumps, one rail every 50 um, which are the IR
-analysis's sources on M9.
+analysis's sources on M9. The top's M8 and M9 straps are 1.6 um wide, one of
+each supply every 6.25 um. Each bump is a 16 um square pad over the M9 rails
+of its supply beneath it, and the IR analysis feeds each of those rails every
+2 um along the pad. Fed at one point on one rail, with straps every 25 um, the
+routed top of run r27 dropped 5.2% and 5.8%; with pads and straps every
+6.25 um, a copy of it dropped 1.2% (run r28).
 
 The static drops of the two levels add, so the 3% limit of the Statement of
 work is shared as 1% inside the partition and 2% at the top. IR analysis

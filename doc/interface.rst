@@ -138,16 +138,16 @@ Pin                           Timing in shift
 ``scan_mode``, ``scan_en``    Static at 1
 ``scan_in`` and other inputs  3.0 ns input delay, changing no earlier than the
                               clock
-``p<P>_l<L>_rx_block``,       3.0 ns input delay, and free to change at any
-``p<P>_l<L>_rx_valid``,       time before it: every flop that they reach
-``axi_rdata``                 samples its scan input in shift
+``p<P>_l<L>_rx_block``,       No timing: every flop that they reach samples
+``p<P>_l<L>_rx_valid``,       its scan input in shift
+``axi_rdata``
 ``scan_out`` and outputs      3.0 ns output delay, held until the clock
 ``p<P>_l<L>_rx_clk``          Not used, since the partitions' clock muxes select
                               ``scan_clk``
 ============================  ==================================================
 
 In functional mode (``scan_mode`` and ``scan_en`` at 0) the scan pins carry
-no function. ``scan_in`` is not sampled, and ``scan_out`` follows the last
+no function, and ``scan_clk`` is held low. ``scan_in`` is not sampled, and ``scan_out`` follows the last
 flop of its chain and must be ignored.
 
 2. Ports of ``cad_port``

@@ -33,6 +33,11 @@ set_clock_uncertainty -hold  10 [get_clocks $lane_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_clk is held low in functional mode (Interface specification,
+# section 1.6). Every mux that it enters selects the functional clock, but
+# the partitions' timing views, which hold both modes, give it clock pins.
+set_case_analysis 0 [get_ports scan_clk]
+
 # ----------------------------------------------------------------------------
 # Environment
 # ----------------------------------------------------------------------------

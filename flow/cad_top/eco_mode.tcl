@@ -55,10 +55,12 @@ report_setup_figures eco_${mode}_before
 # legalized, as in the first round.
 set block [ord::get_db_block]
 set masters [dict create]
+set locked {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
     }
 }
 set pin_counts [dict create]
@@ -86,8 +88,10 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
+# Cells that the setup repair removed are gone from the block.
+foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
         $inst setPlacementStatus PLACED
     }
 }

@@ -8,7 +8,8 @@ Bolsover-CAD Design Review Table
 The plan was reviewed before design work against the Statement of work. Each
 finding below was shown by a concrete case worked through the plan. The plan
 was then changed as the fix column says. A second reading of the plan later
-added findings R12 to R15, and the routed top's sign-off added R16 and R17.
+added findings R12 to R15, the routed top's sign-off added R16 and R17, and
+that of run r27 added R18 and R19.
 The last column names the test or run that covers each finding. Bench runs
 are the runs of the top-level testbench, and case files are the directed
 inputs in ``tests/cases``.
@@ -92,6 +93,17 @@ R17    high       One tree over the whole south region clocks the   The own sink
                   hierarchy, and 623 delay buffers and the tree's   root is delayed to the partitions' mean sink.
                   top buffers stand in one column by the root,      The partition balances its gated branches and
                   where the static drop reaches 6.06%.              gives each register-file clock pin its own leaf.
+R18    medium     With each bump fed at one point on one M9 rail,   Each bump is a 16 um pad over every M9 rail of    Sign-off's IR check on the routed top, fed
+                  and M8 and M9 straps every 25 um, the routed top  its supply beneath it, fed every 2 um along the   at the points that ``make sources-top``
+                  of r27 drops 5.22% on VDD and 5.76% on VSS at SS  pad, and the M8 and M9 straps stand every 6.25    takes from the floorplan, which CI compares
+                  against the top's 2%, worst over the bank row.    um. A copy of r27's routed top drops 1.19% and    with the committed copy
+                                                                    1.24%.
+R19    medium     The partition's timing views, written in          Open. Views that hold both modes, with scan_clk   Sign-off's constraint check of the top in
+                  functional mode, time its lane chains only        a clock of their own, time the chains, but give   shift mode
+                  against the lane clock pins, which the top holds  the top's functional mode scan_clk pins that the
+                  low in shift. 16 scan outputs are unconstrained   flow's constraint check and sign-off's cannot
+                  and 12 scan inputs cut in the top's shift mode    both accept (r28).
+                  (r27).
 =====  =========  ================================================  ================================================  ============================================
 
 

@@ -352,12 +352,10 @@ extracted at nominal RC, and it serves SS, TT and FF alike.
 --------------------------------
 
 Each Liberty view is written in an OpenROAD session with only its own corner
-loaded, from the final database, its SPEF and constraints that hold both
-modes at once (``constraints/views/cad_port.sdc`` for the partition): the
-functional clocks, and ``scan_clk`` as a clock of its own with ``scan_mode``
-left free, so that each lane flop has arcs to its lane clock pin and to the
-``scan_clk`` pin. The chip times the partition in either mode with the same
-view.
+loaded, from the final database, its SPEF and the functional constraints.
+The partition's view therefore times its lane flops against their lane
+clock pins only, and the lane chains' scan pins are not timed in shift at
+the top (section 9).
 With several corners loaded, the fast view would take the slow corner's
 clock-to-output and hide hold misses at the level above. The input driver of
 the constraints is left out of these sessions, because the timing model
@@ -400,3 +398,7 @@ The known limits of the block's function are the following:
   entry more than its beats.
 * Every timing figure that rests on the SRAM and register file models is an
   estimate, because the models have a typical view only.
+* In shift, the top's sign-off does not time the 16 lane chains between the
+  top's scan pins and the partitions' lane flops, because the partition's
+  view holds the functional mode only; the partition's own shift run times
+  them from its pins.

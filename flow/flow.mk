@@ -85,13 +85,11 @@ $(PORT_DIR)/cad_port.lef: $(PORT_DIR)/2_floorplan.odb FORCE
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_port $(RUN_OR) flow/lib/abstract.tcl
 
-# The views carry both modes, from their own constraints.
-VIEW_SDC  = constraints/views/cad_port.sdc
 PORT_LIBS = $(foreach corner,SS TT FF,$(PORT_DIR)/cad_port_$(corner).lib)
 views-port: $(PORT_LIBS)
 $(PORT_DIR)/cad_port_%.lib: $(PORT_DIR)/7_final.odb FORCE
 	@$(STAGE) --stamp $(PORT_DIR)/stamps/views_$* --log $(PORT_DIR)/logs/views_$*.log \
-	  --inputs $< $(PORT_DIR)/7_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) $(VIEW_SDC) \
+	  --inputs $< $(PORT_DIR)/7_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_port CORNER=$* TIMING_VIEW=1 $(RUN_OR) flow/lib/views.tcl
 
@@ -105,7 +103,7 @@ EARLY_VIEWS = $(foreach corner,SS TT FF,$(EARLY_DIR)/cad_port_$(corner).lib) $(E
 early-views-port: $(EARLY_VIEWS)
 $(EARLY_DIR)/cad_port_%.lib: $(PORT_DIR)/5_1_grt.odb FORCE
 	@$(STAGE) --stamp $(EARLY_DIR)/stamps/views_$* --log $(EARLY_DIR)/logs/views_$*.log \
-	  --inputs $< $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) $(VIEW_SDC) \
+	  --inputs $< $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_port CORNER=$* TIMING_VIEW=1 VIEW_STAGE=5_1_grt VIEW_DIR=$(EARLY_DIR) \
 	    $(RUN_OR) flow/lib/views.tcl

@@ -66,16 +66,6 @@ modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# ---- scan clock in functional mode ----
-# scan_clk times nothing in functional mode, but the partitions' views hold
-# both modes and give it clock pins, so the functional constraints declare
-# it with its shift period and uncertainty.
-[[timing.clock]]
-name           = ["scan_clk"]
-modes          = ["func"]
-period_ns      = 10.0
-uncertainty_ns = [0.01, 0.3]
-
 # ---- crossings ----
 [[crossing]]
 scheme = "synchroniser"

@@ -25,17 +25,6 @@ foreach port {0 1 2 3} {
 set_clock_uncertainty -setup 80 [get_clocks $lane_clocks]
 set_clock_uncertainty -hold  10 [get_clocks $lane_clocks]
 
-# scan_clk runs only in shift. In functional mode every mux that it enters
-# selects the functional clock, and it reaches nothing but the partitions'
-# scan_clk pins, whose timing views hold both modes. Without a clock there
-# those pins stand unclocked, in sign-off's constraint check and in the
-# flow's own (run r28), so scan_clk is a clock here too. The views' arcs to
-# and from it meet the lane clocks and core_clk in crossings that carry
-# nothing in this mode; they are bounded below with the other crossings.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold   10 [get_clocks scan_clk]
-
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -128,9 +117,8 @@ set_output_delay {*}$apb_outside  -min    0 [get_ports {scan_out[35]}]
 # last flop on a pin with no function. Setup from and to the scan pins is
 # therefore not checked in this mode. Hold stays checked, because the same
 # wires carry the shift paths. make own-scan-exceptions proves the netlist
-# structure that this rests on. Into scan_clk, which the partitions' views
-# also give their lane scan inputs, the scan clock's bound below applies.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks "core_clk apb_clk $lane_clocks"]
+# structure that this rests on.
+set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
@@ -222,19 +210,3 @@ set partition_resets [get_pins u_port*/core_rst_n]
 set_max_delay 1600 -ignore_clock_latency -through $partition_resets -to [get_clocks p*_l*_rx_clk]
 # No hold check across unrelated clocks
 set_false_path -hold -through $partition_resets -to [get_clocks p*_l*_rx_clk]
-
-# ----------------------------------------------------------------------------
-# Scan clock
-# ----------------------------------------------------------------------------
-# The partitions' views check their lane data, lane reset, core reset and
-# lane scan inputs against scan_clk as well, and clock their lane scan
-# outputs from it. scan_clk does not run in this mode (see Clocks), so these
-# crossings carry nothing: each is bounded as the register handshake is,
-# and has no hold check.
-set functional_clocks [get_clocks "core_clk apb_clk $lane_clocks"]
-set_max_delay 1600 -ignore_clock_latency -from $functional_clocks -to [get_clocks scan_clk]
-# No hold check into a clock that does not run in this mode
-set_false_path -hold -from $functional_clocks -to [get_clocks scan_clk]
-set_max_delay 1600 -ignore_clock_latency -from [get_clocks scan_clk] -to $functional_clocks
-# No hold check from a clock that does not run in this mode
-set_false_path -hold -from [get_clocks scan_clk] -to $functional_clocks

@@ -88,27 +88,19 @@ set answer_capture [get_pins {u_regs.apb_prdata*/D u_regs.apb_pslverr*/D}]
 set_false_path -hold -from $held_answer -to $answer_capture
 
 # ----------------------------------------------------------------------------
-# Lane and AXI read data
+# AXI read data
 # ----------------------------------------------------------------------------
-# In shift the lane data inputs carry nothing that a flop keeps: read flat,
-# every timing endpoint that they reach is the D pin of an SDFH or the
-# functional leg of a scan mux, both of which scan_en deselects. The lane
-# flops take scan_clk through the partitions' scan_clk pins and lane clock
-# muxes, and read flat, the hold check at those D pins against the inputs'
-# shift budget, which counts from the top's mean scan_clk arrival, missed by
-# 171.3 ps at SS (run r27). Their paths are false in shift, setup and hold:
-# sign-off's constraint check reads a port whose hold alone is cut as an
-# asynchronous input without a bound. make own-scan-exceptions proves the
-# endpoints of their whole fanout cone.
-set_false_path -from [get_ports {p*_l*_rx_block p*_l*_rx_valid}]
-
-# The AXI read data ends at the miss table's SDFH D pins alone, and in shift
-# its hold check against the same budget missed by 9.2 ps at FF at
-# u_miss.rin_data[83] (run r27), where the delay that would mend it costs
+# In shift the AXI read data carries nothing that a flop keeps: read flat,
+# every timing endpoint that it reaches is the D pin of an SDFH of the miss
+# table, which scan_en deselects. Its hold check against the shift budget,
+# which counts from the top's mean scan_clk arrival, missed by 9.2 ps at FF
+# at u_miss.rin_data[83] (run r27), where the delay that would mend it costs
 # the functional setup of the same inputs: the hold repair of a trial round
 # on run r27's top put 303 cells on these and the APB paths and took the
 # functional worst setup to -15.9 ps (run r28). Its paths are false in
-# shift too, with the same proof.
+# shift, setup and hold: sign-off's constraint check reads a port whose hold
+# alone is cut as an asynchronous input without a bound. make
+# own-scan-exceptions proves the endpoints of its whole fanout cone.
 set_false_path -from [get_ports axi_rdata]
 
 # ----------------------------------------------------------------------------
@@ -137,6 +129,15 @@ if {[llength [get_cells -quiet u_port0/u_lane0.*]]} {
     set overflow_sync [get_pins $lanes.u_overflow_sync.stage1_q*/D]
     # Overflow toggle, as above
     set_false_path -hold -from $overflow_toggle -to $overflow_sync
+
+    # The lane data inputs carry nothing that a flop keeps in shift, as the
+    # AXI read data above: every endpoint of their cones is the D pin of an
+    # SDFH or the functional leg of a scan mux. Read flat, their hold check
+    # at the lane capture flops, which take scan_clk through the partitions'
+    # scan_clk pins and lane clock muxes, missed by 171.3 ps at SS (run r27).
+    # The partitions' views time these pins against the lane clock pins
+    # alone, which shift holds low, so only the flat read has these paths.
+    set_false_path -from [get_ports {p*_l*_rx_block p*_l*_rx_valid}]
 
     set lane_reset_out [get_cells $lanes.u_rx_reset_sync.stage2_q*]
     set lane_reset_sync [get_pins $lanes.u_lane_reset_sync.stage1_q*/D]

@@ -17,8 +17,7 @@ read_db $out/$source.odb
 barred_cells
 
 set ::clock_tree_built 1
-# Both modes at once: the top reads one view a corner in each of its modes.
-read_checked_sdc constraints/views/$design.sdc
+read_checked_sdc $sdc_func
 set_propagated_clock [all_clocks]
 if {$source eq "7_final"} {
     read_spef $out/7_final.spef

@@ -153,4 +153,8 @@ R16    With the constraints of this revision on the routed top of r18, the
        is -171.3 ps at SS at a lane capture register
 R17    On the routed top of r27 ``make own-clock-tree`` passes: ``core_clk``
        insertion 555.0 ps and skew 62.6 ps at SS, 399.3 and 55.8 ps at FF
+R18    On the routed top of r28 sign-off's IR check reads 0.98% on VDD
+       and 1.33% on VSS at SS, within the top's 2% (r27: 5.22% and 5.76%)
+R19    Open: the top's shift mode leaves 16 scan outputs unconstrained and
+       12 scan inputs cut (r28)
 =====  ======================================================================

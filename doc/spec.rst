@@ -681,7 +681,7 @@ each supply every 6.25 um. Each bump is a 16 um square pad over the M9 rails
 of its supply beneath it, and the IR analysis feeds each of those rails every
 2 um along the pad. Fed at one point on one rail, with straps every 25 um, the
 routed top of run r27 dropped 5.2% and 5.8%; with pads and straps every
-6.25 um, a copy of it dropped 1.2% (run r28).
+6.25 um, the routed top of run r28 drops 1.0% and 1.3%.
 
 The static drops of the two levels add, so the 3% limit of the Statement of
 work is shared as 1% inside the partition and 2% at the top. IR analysis

@@ -291,3 +291,31 @@ Each item is in ``signoff/pending`` with its figure:
   fresh session reads +3.1 ps; its cause is not found.
 * Flat output hold in shift at FF, -8.0 ps at ``apb_prdata[22]`` (section
   9), found by the own script only.
+
+11. A second margin, in scratch
+===============================
+
+After sign-off had read the build, its ECO round, reroute and trim ran
+again from the same ``6_final`` in a scratch folder (``FLOW_OUT``), with
+the mode sessions' hold margin at 16 ps and a ``repair_design`` at 25%
+margin after their setup repair; neither change is committed:
+
+==========================================  ==================  ==================
+Stage                                       the build (8 ps)    scratch (16 ps)
+==========================================  ==================  ==================
+Shift session: cells, hold after            175, +8.1 ps        1,541, +16.0 ps
+Functional session: cells, setup and hold   429, +20.6 and      5,097, -32.6 and
+after                                       +8.0 ps             +16.0 ps
+Full reroute                                42.7 min            51.0 min
+Before the trim: setup, hold                -32.6, -4.6 ps      -41.2, -3.6 ps
+Trim: setup swaps                           7                   12
+Fresh session: worst hold at FF             -4.6 ps             -3.6 ps
+==========================================  ==================  ==================
+
+The reroute moved the worst hold path by 19.6 ps with the larger margin:
+each full reroute routes the clock nets again, and the paths that miss run
+between flops whose clocks come from the two branches of the H-tree, 91 ps
+apart. A larger margin therefore does not close them; keeping the clock
+nets' wires through the ECO reroute, so that the round times the clock
+that is signed off, is the next step. The scratch build was not signed
+off.

@@ -66,3 +66,4 @@ r28,d44fcff,cad_top,ECO round (levels' round then shift and functional sessions)
 r28,d44fcff,cad_top,ECO route and threshold trim,,,,,0,,51368 nets routed again in 42.7 min; before the trim -32.6 ps setup and -4.6 ps hold; 7 setup swaps; no hold swap left at u_miss.g_fifo[4].place[17]
 r28,d44fcff,cad_port,sign-off of 7_final,0.0035,0.0,0.0015,,0,,SIGNOFF PASS (28 checks) from a clean clone; run r26's results
 r28,d44fcff,cad_top,sign-off of 7_final,0.0031,0.0,-0.0046,,0,,25 checks pass; hold -4.6 ps FF both modes (8); data slew 0.326 ns at 5 pins; IR 0.98% and 1.33%; output hold in shift passes; DRC and LVS pass with the 6.25 um mesh; 225.08 mW; own flat setup +3.1 ps SS; flat shift hold -8.0 ps FF at apb_prdata[22]; core_clk 572.0 and 70.9 ps at SS
+r28,7008d4e,cad_top,ECO round with 16 ps of hold margin (scratch),,,,,0,,mode sessions at 16 ps and repair_design: 1541 and 5097 cells; reroute 51.0 min; before the trim -41.2 ps setup and -3.6 ps hold; 12 swaps; fresh session hold -3.6 ps at u_miss.g_fifo[4].place[118]; not committed and not signed off

@@ -172,8 +172,8 @@ Clock stage                                 trunk rise at x = 8.82 um; partition
                                             512.8 ps (SS, estimates)
 Global route (340 s)                        969,652 um, no overflow; WNS +0.1 ps,
                                             TNS 0, hold +2.0 ps
-Detailed route (41.3 min)                   0 violations after 22 passes (31,457;
-                                            ...)
+Detailed route (41.3 min)                   0 violations after 17 passes (31,457;
+                                            7,165; 5,787; 358; ...)
 ``6_final``                                 setup -76.1 ps (TNS -4,311.1 ps), hold
                                             -6.8 ps
 ECO: levels' round                          setup +21.5 ps, hold +2.0 ps; 605 changed

@@ -61,7 +61,7 @@ r27,a0af161,cad_top,sign-off of 7_final,0.0051,0.0,-0.0491,,0,,"22 checks pass; 
 r28,04e2f76,cad_top,IR on copies of r27's routed top (scratch),,,,,,,bumps as 16 um pads: M8/M9 straps every 25 um 2.65% and 3.11%; every 12.5 um 1.73% and 1.88%; every 6.25 um 1.19% and 1.24% (single-point feeds at 25 um: 5.22% and 5.76%)
 r28,3aaa31f,cad_top,build with views of both modes (stopped),,,,20732,,,global route 14 min of overflow iterations; repair at -2686 ps on u_port3/scan_in[2] removed 693 buffers; legalization failed (DPL-0036)
 r28,d44fcff,cad_top,tree and global route,0.0001,0.0,0.0020,0,,,trunk rise at x = 8.82 um; 969652 um in 340 s; partition pins 289.8 to 292.2 ps
-r28,d44fcff,cad_top,detailed route,,,,,0,,41.3 min at 8 threads (31457; ...; 0 in 22 passes); trunk segment 1 still on M3 (115.7 um)
+r28,d44fcff,cad_top,detailed route,,,,,0,,41.3 min at 8 threads (31457; 7165; 5787; 358; ...; 0 in 17 passes); trunk segment 1 still on M3 (115.7 um)
 r28,d44fcff,cad_top,ECO round (levels' round then shift and functional sessions),0.0206,0.0,0.0080,,,,before -76.1 ps setup (TNS -4311.1 ps) and -6.8 ps hold; round +21.5/+2.0 (605 cells); shift hold -49.6 to +8.1 (175 cells); functional -18.4 to +20.6 setup and +8.0 hold (429 cells)
 r28,d44fcff,cad_top,ECO route and threshold trim,,,,,0,,51368 nets routed again in 42.7 min; before the trim -32.6 ps setup and -4.6 ps hold; 7 setup swaps; no hold swap left at u_miss.g_fifo[4].place[17]
 r28,d44fcff,cad_port,sign-off of 7_final,0.0035,0.0,0.0015,,0,,SIGNOFF PASS (28 checks) from a clean clone; run r26's results

@@ -38,11 +38,16 @@ signoff-early: $(BUILD)/cad_port/3_place.odb $(BUILD)/cad_top/1_synth.v
 port: final-port views-port
 top: port final-top
 
+# Sign-off runs at a fixed number of cores, so that a run repeats exactly;
+# SIGNOFF_FLAGS adds --record or --release.
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff-port: port
-	signoff run signoff/cad_port.toml
+	signoff run signoff/cad_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: top signoff-port
-	signoff run signoff/cad_top.toml
+	signoff run signoff/cad_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff: signoff-top
 	$(MAKE) own-scripts

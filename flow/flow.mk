@@ -153,11 +153,12 @@ sources-top: $(TOP_DIR)/2_floorplan.odb
 # Placement to GDS, the same stages at both levels
 # ----------------------------------------------------------------------------
 # $(call back_end,LEVEL,DIR,SETUP,SDC,CLOCK_SCRIPT,EXTRA_VIEWS,CLOCK_LIBRARY,
-#        ECO_VIEWS,EARLY_ENV,ECO_SCRIPTS)
+#        ECO_VIEWS,EARLY_ENV,ECO_SCRIPTS,FINAL_SCRIPTS)
 # At the top, placement to the routed database read the partition's early
 # views (EARLY_ENV), and the ECO round reads its final ones (ECO_VIEWS).
 # A level with its own ECO_SCRIPTS runs the first of them, given the
 # OpenROAD command, in place of flow/lib/eco.tcl, and the rest are its inputs.
+# FINAL_SCRIPTS stand in the same way for flow/lib/vt_trim.tcl in 7_final.
 define back_end
 $(2)/3_1_gpl.odb: $(2)/2_floorplan.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/3_1_gpl --log $(2)/logs/3_1_gpl.log \
@@ -223,9 +224,9 @@ $(2)/7_2_route.odb: $(2)/7_1_eco.odb FORCE
 $(2)/7_final.odb: $(2)/7_2_route.odb $(8) FORCE
 	@$$(STAGE) --stamp $(2)/stamps/7_final --log $(2)/logs/7_final.log \
 	  --inputs $$< $(2)/7_2_route.spef $$(FLOW_LIB) flow/lib/vt_trim.tcl flow/lib/budgets.tcl \
-	    flow/lib/corners.tcl flow/lib/outputs.tcl $(3) $(4) $(8) \
+	    flow/lib/corners.tcl flow/lib/outputs.tcl $(3) $(4) $(8) $(11) \
 	  --outputs $$@ $(2)/7_final.def $(2)/7_final.v $(2)/7_final.spef $$(STAGE_ENV) -- \
-	  env BLOCK=$(1) $$(RUN_OR) flow/lib/vt_trim.tcl
+	  env BLOCK=$(1) $(if $(11),$(firstword $(11)) $$(RUN_OR),$$(RUN_OR) flow/lib/vt_trim.tcl)
 
 $(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
 	@$$(STAGE) --stamp $(2)/stamps/7_gds --log $(2)/logs/7_gds.log \
@@ -235,7 +236,7 @@ $(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
 endef
 
 $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,,flow/lib/gates.tcl))
-$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT),flow/cad_top/eco.sh flow/cad_top/eco_mode.tcl))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT),flow/cad_top/eco.sh flow/cad_top/eco_mode.tcl,flow/cad_top/trim.sh flow/cad_top/flop_trim.tcl))
 
 gpl-port: $(PORT_DIR)/3_1_gpl.odb
 place-port: $(PORT_DIR)/3_place.odb

@@ -1,0 +1,9 @@
+#!/bin/sh
+# ============================================================================
+# trim.sh  The top's final stage: the levels' threshold trim, then its own
+# ============================================================================
+# Run: env BLOCK=cad_top flow/cad_top/trim.sh OPENROAD_COMMAND...
+# Both sessions write 7_final (see flop_trim.tcl).
+set -e
+"$@" flow/lib/vt_trim.tcl
+"$@" flow/cad_top/flop_trim.tcl

@@ -110,8 +110,9 @@ R19    medium     The partition's timing views, written in          Open. Views 
 3. Status
 =========
 
-The state of each covering test at commit ``0fd1765`` is listed in the
-following table. Figures name their run in ``runs/``.
+The state of each covering test is listed in the following table. Each
+state names the run that gave it, and runs name their commit in
+``runs/``.
 
 =====  ======================================================================
 ID     State
@@ -126,8 +127,8 @@ R4     ``distances`` passes (r05)
 R5     ``fills`` passes (r05); the pipeline model passes
 R6     ``lanefault`` passes (r05)
 R7     ``make scan-top`` passes all 36 chains with zeros held in every reset
-       pipeline flop while the other chains carry a pattern (r11); on the
-       final netlists it is still to run
+       pipeline flop while the other chains carry a pattern (r11), and on
+       the final netlists of both levels (r29)
 R8     ``distances`` and the model tests pass (r05)
 R9     Open: the trunk is built on M6 and M7 with a double-width rule and
        reaches the partition pins at 361 ps at SS before routing, and the

@@ -38,11 +38,20 @@ target output and APB interfaces count from it (section 8.3).
 ==============================  ======  ==============  ==============  ==============
 Clock                           Corner  Earliest (ps)   Latest (ps)     Mean (ps)
 ==============================  ======  ==============  ==============  ==============
-``core_clk``                    SS      pending         pending         pending
-``core_clk``                    FF      pending         pending         pending
-``p<P>_l<L>_rx_clk``, all 16    SS      pending         pending         none
-``p<P>_l<L>_rx_clk``, all 16    FF      pending         pending         none
+``core_clk``                    SS      501.2           572.0           494.5
+``core_clk``                    FF      342.6           408.1           341.3
+``p<P>_l<L>_rx_clk``, all 16    SS      164.3           184.6           none
+``p<P>_l<L>_rx_clk``, all 16    FF      94.8            108.5           none
 ==============================  ======  ==============  ==============  ==============
+
+The figures come from run r29 (commit ``8453289``). The earliest and
+latest ``core_clk`` sinks are flops of the top; the partitions' flops lie
+between them (510.3 to 562.1 ps at SS). The mean is the one that the
+hand-off session computes for the port delays, on the top's views in a
+session of its own. It lies 6.7 ps before the earliest flop at SS, so the
+two readings do not count the same clock pins the same way; the
+difference was not traced further. In shift, the mean ``scan_clk`` arrival at the top is 571.0 ps
+at SS and 370.4 ps at FF.
 
 The lane inputs are timed from the lane clock at the pin, so the lanes have
 no mean arrival to align to.

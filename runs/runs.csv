@@ -67,3 +67,6 @@ r28,d44fcff,cad_top,ECO route and threshold trim,,,,,0,,51368 nets routed again 
 r28,d44fcff,cad_port,sign-off of 7_final,0.0035,0.0,0.0015,,0,,SIGNOFF PASS (28 checks) from a clean clone; run r26's results
 r28,d44fcff,cad_top,sign-off of 7_final,0.0031,0.0,-0.0046,,0,,25 checks pass; hold -4.6 ps FF both modes (8); data slew 0.326 ns at 5 pins; IR 0.98% and 1.33%; output hold in shift passes; DRC and LVS pass with the 6.25 um mesh; 225.08 mW; own flat setup +3.1 ps SS; flat shift hold -8.0 ps FF at apb_prdata[22]; core_clk 572.0 and 70.9 ps at SS
 r28,7008d4e,cad_top,ECO round with 16 ps of hold margin (scratch),,,,,0,,mode sessions at 16 ps and repair_design: 1541 and 5097 cells; reroute 51.0 min; before the trim -41.2 ps setup and -3.6 ps hold; 12 swaps; fresh session hold -3.6 ps at u_miss.g_fifo[4].place[118]; not committed and not signed off
+r29,8453289,cad_top,threshold trim and flop trim (7_final),0.0031,0.0,0.0019,,0,,levels' trim as in r28 (7 setup swaps); flop trim: 12 flops LVT to RVT for hold (-4.6 to +1.9 ps at FF) and place10886 BUFx5 LVT to SLVT for slew (0.326 ns cleared); 13.1 min
+r29,8453289,cad_port,make signoff and release,0.0035,0.0,0.0015,,0,,make signoff SIGNOFF PASS (29 checks); --record PASS (28); --release PASS (29); figures equal to r28
+r29,8453289,cad_top,make signoff,0.0031,0.0,0.0019,,0,,SIGNOFF OPEN (28 pass; open constrained and port_buffers on pending rows); hold +1.9 ps FF func and +2.2 ps shift; IR 1.33%; 225.08 mW; own flat hold shift FF -8.0 ps at apb_prdata[22]; scan shift of final netlists passes (8 and 36 chains)

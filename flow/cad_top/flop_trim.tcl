@@ -22,19 +22,41 @@
 # repair can leave after the mode sessions and the reroute: the driver of
 # such a net steps to the next faster flavour (run r28: a BUFx5 at 0.326 ns
 # against 0.32 ns).
+#
+# The stage runs once in each mode (FLOP_TRIM_MODE), functional first. In
+# shift, the output ports keep a larger hold margin: read flat, the shift
+# budgets count from the mean scan_clk arrival over the partitions' flops
+# too, which came 11.3 ps after the top's own mean at FF, so that
+# apb_prdata[22] passed sign-off's output hold by 3.3 ps and missed the flat
+# reading by 8.0 ps (run r29). A flop is slowed in shift only if the
+# functional session left it 50 ps of setup slack, since the shift session
+# cannot time the functional mode.
 
 source flow/lib/stage.tcl
 source flow/lib/corners.tcl
 source flow/lib/outputs.tcl
 source flow/lib/budgets.tcl
 
+set mode $::env(FLOP_TRIM_MODE)
+if {$mode ni {func shift}} {
+    error "FLOP_TRIM_MODE is $mode, not func or shift"
+}
+# load_routed_corners reads the level's functional constraints; the shift
+# session gives it the shift constraints in their place.
+if {$mode eq "shift"} {
+    set sdc_func $sdc_shift
+}
 load_routed_corners 7_final
-report_setup_figures before_flop_trim
+report_setup_figures before_flop_trim_$mode
 
-# The margins of the levels' trim (vt_trim.tcl).
-set flop_trim_setup_margin 3.0
-set flop_trim_hold_margin  2.0
-set flop_trim_rounds       50
+# The margins of the levels' trim (vt_trim.tcl), and those of the outputs in
+# shift (above).
+set flop_trim_setup_margin       3.0
+set flop_trim_hold_margin        2.0
+set flop_trim_output_hold_margin 14.0
+set flop_trim_func_setup         50.0
+set flop_trim_rounds             50
+set func_setup_file              $reports/flop_trim_func_setup.txt
 
 proc flop_trim_master {inst} {
     [[ord::get_db_block] findInst $inst] getMaster
@@ -85,21 +107,38 @@ proc flop_trim_slack {inst kind direction} {
     return $worst
 }
 
-# Endpoints under the hold margin with the cell that launches each path, or
-# "" where a port launches it. A path end is read out in full before any
-# slack is asked of a pin, since that query frees the path ends (a pin
-# query between them crashed OpenSTA in a trial).
-proc hold_misses {margin} {
+# Endpoints under the hold margin, each with the cells of its path from the
+# start: the launching cell (none where a port launches the path), then
+# each cell whose output the path passes. A path end is read out in full
+# before any slack is asked of a pin, since that query frees the path ends
+# (a pin query between them crashed OpenSTA in a trial). Output ports take
+# their own margin.
+proc hold_misses {margin output_margin} {
     set rows {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 1000 \
-                     -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
-        set pin [get_property [lindex [get_property $end points] 0] pin]
-        set inst ""
-        if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ni {NULL ""}} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    if {$output_margin > $margin} {
+        lappend ends {*}[find_timing_paths -path_delay min -to [all_outputs] \
+                             -group_path_count 1000 -endpoint_path_count 1 \
+                             -slack_max $output_margin -sort_by_slack]
+    }
+    foreach end $ends {
+        set cells {}
+        set first 1
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm in {NULL ""}} {
+                set first 0
+                continue
+            }
             set inst [[$iterm getInst] getName]
+            if {($first || [$iterm isOutputSignal]) && $inst ni $cells} {
+                lappend cells $inst
+            }
+            set first 0
         }
         lappend rows [list [get_full_name [get_property $end endpoint]] \
-                          [get_property $end slack] $inst]
+                          [get_property $end slack] $cells]
     }
     return $rows
 }
@@ -109,35 +148,115 @@ proc is_flop {inst} {
     expr {[string match DFF* $name] || [string match SDF* $name]}
 }
 
+# Logic and data buffers, as the levels' trim takes them: no latch, clock
+# gate or tie cell, and nothing on a clock net.
+proc is_data_cell {inst} {
+    set db_inst [[ord::get_db_block] findInst $inst]
+    set name [[$db_inst getMaster] getName]
+    foreach pattern {DFF* SDF* DHL* DLL* ICG* TIE*} {
+        if {[string match $pattern $name]} {
+            return 0
+        }
+    }
+    if {[$db_inst isBlock]} {
+        return 0
+    }
+    foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # ----------------------------------------------------------------------------
-# Hold: the launching flop one flavour slower
+# Functional setup of the cells that the shift session may slow
 # ----------------------------------------------------------------------------
-# A swap stands if the flop keeps the setup margin on every pin and its own
-# inputs' hold stays above the margin or no worse than before.
+# Written by the functional session, read by the shift session, which swaps
+# only a cell with this much functional setup slack left: every flop, and
+# the data cells in the cones of the output ports.
+set func_setup [dict create]
+if {$mode eq "func"} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_flop [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+        set name [get_full_name $cell]
+        if {[[ord::get_db_block] findInst $name] ne "NULL" && [is_data_cell $name]} {
+            lappend names $name
+        }
+    }
+    set handle [open $func_setup_file w]
+    foreach name [lsort -unique $names] {
+        set slack [expr {min([flop_trim_slack $name max input], [flop_trim_slack $name max output])}]
+        puts $handle [list $name $slack]
+    }
+    close $handle
+    set output_margin $flop_trim_hold_margin
+} else {
+    set handle [open $func_setup_file]
+    foreach line [split [read $handle] \n] {
+        if {$line ne ""} {
+            dict set func_setup {*}$line
+        }
+    }
+    close $handle
+    if {![dict size $func_setup]} {
+        error "$func_setup_file lists no flop"
+    }
+    set output_margin $flop_trim_output_hold_margin
+}
+
+# ----------------------------------------------------------------------------
+# Hold: a cell of the path one flavour slower
+# ----------------------------------------------------------------------------
+# Each round takes, for each endpoint under its margin, the first cell of
+# its path not yet tried: the launching flop, then the data cells from the
+# start. A swap stands if the cell keeps the setup margin on every pin and
+# its inputs' hold stays above the margin or no worse than before. In
+# shift, the cell also needs the functional setup slack above.
+proc hold_candidate {inst} {
+    global mode func_setup flop_trim_func_setup
+    if {!([is_flop $inst] || [is_data_cell $inst]) || [flop_trim_step $inst -1] eq ""} {
+        return 0
+    }
+    if {$mode eq "shift" && (![dict exists $func_setup $inst] ||
+                             [dict get $func_setup $inst] < $flop_trim_func_setup)} {
+        return 0
+    }
+    return 1
+}
+
 set tried [dict create]
 set hold_swaps {}
 set hold_end "round limit"
 for {set round 0} {$round < $flop_trim_rounds} {incr round} {
-    set misses [hold_misses $flop_trim_hold_margin]
+    set misses [hold_misses $flop_trim_hold_margin $output_margin]
     if {![llength $misses]} {
         set hold_end done
         break
     }
-    set starts {}
+    set picks {}
     foreach miss $misses {
-        set inst [lindex $miss 2]
-        if {$inst ne "" && ![dict exists $tried $inst] && $inst ni $starts && [is_flop $inst]} {
-            lappend starts $inst
+        foreach inst [lindex $miss 2] {
+            if {[dict exists $tried $inst]} continue
+            dict set tried $inst 1
+            if {[hold_candidate $inst]} {
+                lappend picks $inst
+                break
+            }
         }
     }
-    if {![llength $starts]} {
+    if {![llength $picks]} {
         set hold_end "no swap left at [lindex $misses 0 0] ([format %.1f [lindex $misses 0 1]] ps)"
         break
     }
-    foreach inst $starts {
-        dict set tried $inst 1
+    foreach inst $picks {
         set target [flop_trim_step $inst -1]
-        if {$target eq ""} continue
         set before [[flop_trim_master $inst] getName]
         set hold_in [flop_trim_slack $inst min input]
         flop_trim_swap $inst $target
@@ -223,11 +342,11 @@ if {[sta::max_slew_violation_count] > 0} {
 foreach swap [concat $hold_swaps $slew_swaps] {
     puts "flop trim swap $swap"
 }
-flow_figure flop_trim_hold_swaps [llength $hold_swaps]
-flow_figure flop_trim_hold_end $hold_end
-flow_figure flop_trim_slew_swaps [llength $slew_swaps]
-flow_figure flop_trim_slew_end $slew_end
-report_setup_figures after_flop_trim
+flow_figure flop_trim_${mode}_hold_swaps [llength $hold_swaps]
+flow_figure flop_trim_${mode}_hold_end $hold_end
+flow_figure flop_trim_${mode}_slew_swaps [llength $slew_swaps]
+flow_figure flop_trim_${mode}_slew_end $slew_end
+report_setup_figures after_flop_trim_$mode
 
 global_connect
 check_supplies

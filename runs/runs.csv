@@ -70,3 +70,5 @@ r28,7008d4e,cad_top,ECO round with 16 ps of hold margin (scratch),,,,,0,,mode se
 r29,8453289,cad_top,threshold trim and flop trim (7_final),0.0031,0.0,0.0019,,0,,levels' trim as in r28 (7 setup swaps); flop trim: 12 flops LVT to RVT for hold (-4.6 to +1.9 ps at FF) and place10886 BUFx5 LVT to SLVT for slew (0.326 ns cleared); 13.1 min
 r29,8453289,cad_port,make signoff and release,0.0035,0.0,0.0015,,0,,make signoff SIGNOFF PASS (29 checks); --record PASS (28); --release PASS (29); figures equal to r28
 r29,8453289,cad_top,make signoff,0.0031,0.0,0.0019,,0,,SIGNOFF OPEN (28 pass; open constrained and port_buffers on pending rows); hold +1.9 ps FF func and +2.2 ps shift; IR 1.33%; 225.08 mW; own flat hold shift FF -8.0 ps at apb_prdata[22]; scan shift of final netlists passes (8 and 36 chains)
+r30,0e27af0,cad_top,final stage in both modes (7_final),0.0031,0.0,0.0022,,0,,functional session 12 flops and 1 input buffer for hold plus 1 slew swap; shift session 14 swaps (12 APB flops and 2 buffers) for 14 ps of output hold; 17.2 min
+r30,0e27af0,cad_top,sign-off of 7_final,0.0031,0.0,0.0022,,0,,SIGNOFF OPEN (27 pass and record; open constrained and port_buffers on pending rows); every own script passes (flat hold shift FF +1.9 ps at apb_prdata[26]); scan shift of final netlists passes

@@ -21,7 +21,7 @@ cad_top,core_area_um2,112753
 cad_top,die_area_um2,114401
 cad_top,excepted_endpoints,500
 cad_top,exceptions,28
-cad_top,hold_slack_ns,0.001915
+cad_top,hold_slack_ns,0.002204
 cad_top,max_delays_ns,1.8
 cad_top,period_ns,1
 cad_top,power_mw,225.077

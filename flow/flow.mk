@@ -85,11 +85,13 @@ $(PORT_DIR)/cad_port.lef: $(PORT_DIR)/2_floorplan.odb FORCE
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_port $(RUN_OR) flow/lib/abstract.tcl
 
+# The final views hold both modes, from their own constraints.
+VIEW_SDC  = constraints/views/cad_port.sdc
 PORT_LIBS = $(foreach corner,SS TT FF,$(PORT_DIR)/cad_port_$(corner).lib)
 views-port: $(PORT_LIBS)
 $(PORT_DIR)/cad_port_%.lib: $(PORT_DIR)/7_final.odb FORCE
 	@$(STAGE) --stamp $(PORT_DIR)/stamps/views_$* --log $(PORT_DIR)/logs/views_$*.log \
-	  --inputs $< $(PORT_DIR)/7_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) \
+	  --inputs $< $(PORT_DIR)/7_final.spef $(FLOW_LIB) flow/lib/views.tcl $(PORT_SETUP) $(PORT_SDC) $(VIEW_SDC) \
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_port CORNER=$* TIMING_VIEW=1 $(RUN_OR) flow/lib/views.tcl
 

@@ -33,6 +33,12 @@ set_clock_uncertainty -hold  10 [get_clocks $lane_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# scan_clk runs in shift only (interface specification, section 1.6), and is
+# held low here. The partitions' views hold both modes, so their scan_clk
+# pins are clock pins of the lane flops, which this keeps unclocked and
+# untimed in functional mode, as the lane clock muxes inside are.
+set_case_analysis 0 [get_ports scan_clk]
+
 # ----------------------------------------------------------------------------
 # Environment
 # ----------------------------------------------------------------------------

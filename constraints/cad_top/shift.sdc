@@ -104,6 +104,20 @@ set_false_path -hold -from $held_answer -to $answer_capture
 set_false_path -from [get_ports axi_rdata]
 
 # ----------------------------------------------------------------------------
+# Lane data
+# ----------------------------------------------------------------------------
+# The lane data inputs carry nothing that a flop keeps in shift, as the AXI
+# read data above: read flat, every endpoint of their cones is the D pin of
+# an SDFH or the functional leg of a scan mux. Their hold check at the lane
+# capture flops, which take scan_clk through the partitions' scan_clk pins
+# and lane clock muxes, missed by 171.3 ps at SS read flat (run r27). The
+# partitions' views hold both modes, so the hierarchical reading has these
+# paths too. They are false in shift, setup and hold, for the reason given
+# for the AXI read data; make own-scan-exceptions proves the endpoints of
+# their whole fanout cone.
+set_false_path -from [get_ports {p*_l*_rx_block p*_l*_rx_valid}]
+
+# ----------------------------------------------------------------------------
 # Lane crossings, flat
 # ----------------------------------------------------------------------------
 # Read flat, the lane flops take scan_clk through the partition's scan_clk
@@ -129,15 +143,6 @@ if {[llength [get_cells -quiet u_port0/u_lane0.*]]} {
     set overflow_sync [get_pins $lanes.u_overflow_sync.stage1_q*/D]
     # Overflow toggle, as above
     set_false_path -hold -from $overflow_toggle -to $overflow_sync
-
-    # The lane data inputs carry nothing that a flop keeps in shift, as the
-    # AXI read data above: every endpoint of their cones is the D pin of an
-    # SDFH or the functional leg of a scan mux. Read flat, their hold check
-    # at the lane capture flops, which take scan_clk through the partitions'
-    # scan_clk pins and lane clock muxes, missed by 171.3 ps at SS (run r27).
-    # The partitions' views time these pins against the lane clock pins
-    # alone, which shift holds low, so only the flat read has these paths.
-    set_false_path -from [get_ports {p*_l*_rx_block p*_l*_rx_valid}]
 
     set lane_reset_out [get_cells $lanes.u_rx_reset_sync.stage2_q*]
     set lane_reset_sync [get_pins $lanes.u_lane_reset_sync.stage1_q*/D]

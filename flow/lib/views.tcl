@@ -17,7 +17,18 @@ read_db $out/$source.odb
 barred_cells
 
 set ::clock_tree_built 1
-read_checked_sdc $sdc_func
+# A block's final views hold both modes when it has constraints of its own
+# for them (constraints/views/): the level above reads one view a corner in
+# each of its modes. The early views serve the top's placement, tree and
+# global route, whose stages check the functional mode's constraints with
+# OpenSTA's check_setup, which counts a clock pin held at a constant as
+# unclocked; they stay functional.
+set view_sdc constraints/views/$design.sdc
+if {$source eq "7_final" && [file exists $view_sdc]} {
+    read_checked_sdc $view_sdc
+} else {
+    read_checked_sdc $sdc_func
+}
 set_propagated_clock [all_clocks]
 if {$source eq "7_final"} {
     read_spef $out/7_final.spef

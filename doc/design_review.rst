@@ -98,12 +98,14 @@ R18    medium     With each bump fed at one point on one M9 rail,   Each bump is
                   of r27 drops 5.22% on VDD and 5.76% on VSS at SS  pad, and the M8 and M9 straps stand every 6.25    takes from the floorplan, which CI compares
                   against the top's 2%, worst over the bank row.    um. A copy of r27's routed top drops 1.19% and    with the committed copy
                                                                     1.24%.
-R19    medium     The partition's timing views, written in          Open. Views that hold both modes, with scan_clk   Sign-off's constraint check of the top in
-                  functional mode, time its lane chains only        a clock of their own, time the chains, but give   shift mode
-                  against the lane clock pins, which the top holds  the top's functional mode scan_clk pins that the
-                  low in shift. 16 scan outputs are unconstrained   flow's constraint check and sign-off's cannot
-                  and 12 scan inputs cut in the top's shift mode    both accept (r28).
-                  (r27).
+R19    medium     The partition's timing views, written in          The final views hold both modes: scan_mode free   Sign-off's constraint, exception and slack
+                  functional mode, time its lane chains only        and scan_clk a clock of its own, physically       checks of the top in both modes
+                  against the lane clock pins, which the top holds  exclusive with the others. The top's functional
+                  low in shift. 16 scan outputs are unconstrained   mode holds scan_clk low, as the specification
+                  and 12 scan inputs cut in the top's shift mode    runs it in shift only. The early views, which
+                  (r27).                                            the flow's check_setup reads, stay functional
+                                                                    (r31; r28 tried views of both modes at every
+                                                                    stage).
 =====  =========  ================================================  ================================================  ============================================
 
 
@@ -156,6 +158,6 @@ R17    On the routed top of r27 ``make own-clock-tree`` passes: ``core_clk``
        insertion 555.0 ps and skew 62.6 ps at SS, 399.3 and 55.8 ps at FF
 R18    On the routed top of r28 sign-off's IR check reads 0.98% on VDD
        and 1.33% on VSS at SS, within the top's 2% (r27: 5.22% and 5.76%)
-R19    Open: the top's shift mode leaves 16 scan outputs unconstrained and
-       12 scan inputs cut (r28)
+R19    Sign-off's constraint check of the top passes with nothing pending,
+       and slack passes in both modes on the lane chains' pins (r31)
 =====  ======================================================================

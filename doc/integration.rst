@@ -323,8 +323,8 @@ Abstract       ``cad_top.lef``             none        none   ``handoff-top``,
 Netlist        ``<level>.v``               none        none   ``final-port`` or ``final-top``,
                                                               ``flow/lib/outputs.tcl``
 Parasitics     ``<level>_nominal.spef``    Nominal RC  none   Same as the netlist
-Timing model   ``cad_port_<corner>.lib``   SS, TT, FF  func   ``views-port``, ``flow/lib/views.tcl``
-Timing model   ``cad_top_<corner>.lib``    SS, TT, FF  func   ``handoff-top``, ``flow/lib/views.tcl``
+Timing model   ``cad_port_<corner>.lib``   SS, TT, FF  both   ``views-port``, ``flow/lib/views.tcl``
+Timing model   ``cad_top_<corner>.lib``    SS, TT, FF  both   ``handoff-top``, ``flow/lib/views.tcl``
 Constraints    ``<level>_func.sdc``        All         func   ``handoff-port`` or ``handoff-top``,
                                                               ``flow/lib/handoff_sdc.tcl``
 Constraints    ``<level>_shift.sdc``       All         shift  Same as the functional constraints
@@ -361,11 +361,16 @@ extracted at nominal RC, and it serves SS, TT and FF alike.
 --------------------------------
 
 Each Liberty view is written in an OpenROAD session with only its own corner
-loaded, from the final database, its SPEF and the functional constraints.
-The partition's view therefore times its lane flops against their lane
-clock pins only, and the lane chains' scan pins are not timed in shift at
-the top (section 9).
-With several corners loaded, the fast view would take the slow corner's
+loaded, from the final database, its SPEF and the view constraints of its
+level (``constraints/views/``). These are the functional constraints with
+``scan_mode`` free and ``scan_clk`` a clock of its own, physically exclusive
+with the functional clocks, so one view serves both modes: every flop has
+arcs to its functional clock pin and to the ``scan_clk`` pin, and the
+``scan_mode`` pin gets setup and hold checks. The top's functional
+constraints hold the partitions' ``scan_clk`` pins low, which leaves their
+arcs untimed in functional mode, and its shift constraints hold the lane
+clock pins low; a chip that reads the top's view holds its ``scan_clk`` pin
+low in functional mode in the same way. With several corners loaded, the fast view would take the slow corner's
 clock-to-output and hide hold misses at the level above. The input driver of
 the constraints is left out of these sessions, because the timing model
 would count its delay into every arc, and the chip adds its own. The top's
@@ -407,7 +412,3 @@ The known limits of the block's function are the following:
   entry more than its beats.
 * Every timing figure that rests on the SRAM and register file models is an
   estimate, because the models have a typical view only.
-* In shift, the top's sign-off does not time the 16 lane chains between the
-  top's scan pins and the partitions' lane flops, because the partition's
-  view holds the functional mode only; the partition's own shift run times
-  them from its pins.

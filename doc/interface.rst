@@ -147,8 +147,9 @@ Pin                           Timing in shift
 ============================  ==================================================
 
 In functional mode (``scan_mode`` and ``scan_en`` at 0) the scan pins carry
-no function. ``scan_in`` is not sampled, and ``scan_out`` follows the last
-flop of its chain and must be ignored.
+no function. ``scan_clk`` runs in shift only and is held low, ``scan_in`` is
+not sampled, and ``scan_out`` follows the last flop of its chain and must be
+ignored.
 
 2. Ports of ``cad_port``
 ========================

@@ -68,7 +68,7 @@ $(HANDOFF_TOP)/cad_top_%.lib: $(HANDOFF_TOP_FINAL).odb $(HANDOFF_PORT_DIR)/cad_p
 	$(if $(filter 7_final,$(TOP_FINAL_STAGE)),,$(error the top's timing views need the 7_final database))
 	@$(STAGE) --stamp $(HANDOFF_STAMPS)/cad_top_lib_$* --log $(HANDOFF_LOGS)/cad_top_lib_$*.log \
 	  --inputs $< $(HANDOFF_TOP_FINAL).spef $(HANDOFF_PORT_DIR)/cad_port_$*.lib $(HANDOFF_PORT_DIR)/cad_port.lef \
-	    $(FLOW_LIB) flow/lib/views.tcl $(TOP_SETUP) $(TOP_SDC) \
+	    $(FLOW_LIB) flow/lib/views.tcl $(TOP_SETUP) $(TOP_SDC) constraints/views/cad_top.sdc \
 	  --outputs $@ $(STAGE_ENV) -- \
 	  env BLOCK=cad_top CORNER=$* TIMING_VIEW=1 FLOW_OUT=$(HANDOFF_TOP_DIR) VIEW_DIR=$(HANDOFF_TOP) \
 	    BLOCK_VIEWS=$(HANDOFF_BLOCKS) $(RUN_OR) flow/lib/views.tcl

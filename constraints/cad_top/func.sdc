@@ -33,11 +33,15 @@ set_clock_uncertainty -hold  10 [get_clocks $lane_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# scan_clk runs in shift only (interface specification, section 1.6), and is
-# held low here. The partitions' views hold both modes, so their scan_clk
-# pins are clock pins of the lane flops, which this keeps unclocked and
-# untimed in functional mode, as the lane clock muxes inside are.
-set_case_analysis 0 [get_ports scan_clk]
+# scan_clk runs in shift only (interface specification, section 1.6), so
+# the partitions' scan_clk pins are low here. Their views hold both modes,
+# which makes those pins clock pins of the lane flops, and the case keeps
+# them unclocked and untimed in functional mode, as the lane clock muxes
+# inside are. It is set on the pins and not on the port, because the flow's
+# repair leaves a net with a constant driver unbuffered: with the port held,
+# global placement put 6 buffers fewer, those of the scan_clk net to the
+# partitions (run r31).
+set_case_analysis 0 [get_pins u_port*/scan_clk]
 
 # ----------------------------------------------------------------------------
 # Environment

@@ -72,3 +72,6 @@ r29,8453289,cad_port,make signoff and release,0.0035,0.0,0.0015,,0,,make signoff
 r29,8453289,cad_top,make signoff,0.0031,0.0,0.0019,,0,,SIGNOFF OPEN (28 pass; open constrained and port_buffers on pending rows); hold +1.9 ps FF func and +2.2 ps shift; IR 1.33%; 225.08 mW; own flat hold shift FF -8.0 ps at apb_prdata[22]; scan shift of final netlists passes (8 and 36 chains)
 r30,0e27af0,cad_top,final stage in both modes (7_final),0.0031,0.0,0.0022,,0,,functional session 12 flops and 1 input buffer for hold plus 1 slew swap; shift session 14 swaps (12 APB flops and 2 buffers) for 14 ps of output hold; 17.2 min
 r30,0e27af0,cad_top,sign-off of 7_final,0.0031,0.0,0.0022,,0,,SIGNOFF OPEN (27 pass and record; open constrained and port_buffers on pending rows); every own script passes (flat hold shift FF +1.9 ps at apb_prdata[26]); scan shift of final netlists passes
+r31,f4317f6,cad_top,rebuild from the floorplan with final views of both modes,0.0045,0.0,0.0020,0,0,,same as r30 to 6_final; ECO round 607 cells (6 clock pin buffers with u_port0 and u_port3 scan_clk); ECO route 58.3 min; final stage 9 and 16 hold swaps; slew 0.344 ns at SS on net10778 left (SLVT swap undone)
+r31,f4317f6,cad_top,make signoff,0.0045,0.0,0.0020,,0,,cad_port SIGNOFF PASS (29); cad_top SIGNOFF FAIL (28 pass; electrical slew not yet pending, record exceptions 30 and 1572 excepted endpoints); constrained 19 of 19 with no pending row
+r31,e7827ac,cad_top,sign-off --record,0.0045,0.0,0.0020,,0,,SIGNOFF OPEN (28 pass; open electrical: slew and port_buffers); own scripts pass (flat hold shift FF +5.0 ps; core_clk 570.5/65.3 ps SS); scan shift of final netlists passes

@@ -16,16 +16,16 @@ cad_port,timed_endpoints,34772
 cad_port,wire_length_um,286703
 cad_top,bench_cycles,3000
 cad_top,bench_hit_beats_per_kcycle,967
-cad_top,cell_area_um2,8868.07
+cad_top,cell_area_um2,8868.59
 cad_top,core_area_um2,112753
 cad_top,die_area_um2,114401
-cad_top,excepted_endpoints,500
-cad_top,exceptions,28
-cad_top,hold_slack_ns,0.002204
+cad_top,excepted_endpoints,1572
+cad_top,exceptions,30
+cad_top,hold_slack_ns,0.002021
 cad_top,max_delays_ns,1.8
 cad_top,period_ns,1
-cad_top,power_mw,225.077
-cad_top,setup_slack_ns,0.003087
+cad_top,power_mw,225.099
+cad_top,setup_slack_ns,0.004479
 cad_top,synth_cells,42701
-cad_top,timed_endpoints,53978
-cad_top,wire_length_um,847084
+cad_top,timed_endpoints,54022
+cad_top,wire_length_um,849210

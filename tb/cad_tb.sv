@@ -221,6 +221,7 @@ module cad_tb;
 
   bit     clocks_started = 0;
   real    apb_slip       = 0.0;
+  real    apb_clock_hold = 0.0;
   bit     started        = 0;
   bit     checking       = 0;
   longint cycle          = 0;
@@ -329,6 +330,7 @@ module cad_tb;
   initial begin
     wait (clocks_started);
     apb_clk = 0;
+    #(apb_clock_hold);
     #3.3;
     forever begin
       #5.0 apb_clk = ~apb_clk;
@@ -392,6 +394,8 @@ module cad_tb;
   real    miss_time;
   int     marker_fault_lane [4];
   int     marker_place_lane [4];
+  int     marker_bad_lane   [4];
+  logic [65:0] marker_bad_block [4];
   bit     trigger_pending   [4];
   int     trigger_code      [4];
   int     trigger_lane      [4];
@@ -579,6 +583,10 @@ module cad_tb;
         lane_fault(port, FLAG_ALIGN_LOSS);
         resume_row[port] = resume_after(row + 1, 1);
       end
+      if (marker_bad_lane[port] >= 0) begin
+        row_ring[port][slot][marker_bad_lane[port]] = marker_bad_block[port];
+        marker_bad_lane[port] = -1;
+      end
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         row_ring[port][slot][lane] = next_slot(port, lane, row);
@@ -597,6 +605,46 @@ module cad_tb;
       make_row(port);
     end
     return row_ring[port][row % ROW_RING][lane];
+  endfunction
+
+  // Row of the block that the lane sends on its next edge
+  function automatic int lane_row(int port, int lane);
+    return lane_count[port][lane] - skew[port][lane] + row_origin;
+  endfunction
+
+  // Time from the common row origin to a block at the lane's pins. Every
+  // lane shares the row numbering and the port period, so these compare.
+  function automatic real lane_lead(int port, int lane);
+    return real'(skew[port][lane]) * rx_period[port] + rx_phase[port][lane] + rx_delay[port][lane];
+  endfunction
+
+  function automatic int earliest_lane(int port);
+    int earliest = 0;
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_lead(port, lane) < lane_lead(port, earliest)) begin
+        earliest = lane;
+      end
+    end
+    return earliest;
+  endfunction
+
+  // Blocks that must count as block errors where a marker belongs
+  function automatic logic [65:0] bad_marker_block(int lane, int kind);
+    logic [65:0] marker;
+    marker = marker_block(lane);
+    case (kind)
+      0:       return {2'b00, marker[63:0]};
+      1:       return {2'b11, marker[63:0]};
+      default: return {2'b10, marker[63:8], 8'h55};
+    endcase
+  endfunction
+
+  function automatic string bad_marker_name(int kind);
+    case (kind)
+      0:       return "sync header 00";
+      1:       return "sync header 11";
+      default: return "control type 55";
+    endcase
   endfunction
 
   // Lane 0 sends nothing in the rows of a gap, which leaves the port without
@@ -1096,11 +1144,30 @@ module cad_tb;
   // ===========================================================================
   bit apb_lock    = 0;
   bit apb_aborted = 0;
+  bit apb_held    = 0;
 
   always @(negedge apb_rst_n) begin
-    apb_psel    = 0;
-    apb_penable = 0;
+    if (!apb_held) begin
+      apb_psel    = 0;
+      apb_penable = 0;
+    end
     apb_aborted = 1;
+  end
+
+  // First time apb_pready is seen high during an APB reset, or -1. The
+  // samples fall between the times at which the bench moves the APB pins and
+  // apb_rst_n, so they never race a change.
+  bit  pready_watch    = 0;
+  real pready_in_reset = -1.0;
+
+  initial begin
+    #0.25;
+    forever begin
+      if (pready_watch && apb_rst_n === 1'b0 && apb_pready !== 1'b0 && pready_in_reset < 0.0) begin
+        pready_in_reset = $realtime;
+      end
+      #0.5;
+    end
   end
 
   // One access; returns early with aborted set when apb_rst_n cuts it off
@@ -1237,6 +1304,22 @@ module cad_tb;
       15: @(posedge rx_clk[3][3]);
       default: fail("no such lane");
     endcase
+  endtask
+
+  // Returns at the lane edge that launches the given row
+  task automatic wait_lane_row(input int port, input int lane, input int row);
+    while (lane_row(port, lane) <= row) begin
+      wait_rx_edge(port, lane);
+    end
+  endtask
+
+  // Every lane of the port has sent the row, and the port has had time to take it
+  task automatic wait_row_sent(input int port, input int row);
+    while (lane_row(port, 0) <= row || lane_row(port, 1) <= row || lane_row(port, 2) <= row ||
+           lane_row(port, 3) <= row) begin
+      @(posedge core_clk);
+    end
+    repeat (100) @(posedge core_clk);
   endtask
 
   task automatic lane_reset(input int port, input int lane, input real length, input bit stop_clock);
@@ -1904,6 +1987,290 @@ module cad_tb;
   endtask
 
   // ===========================================================================
+  // Directed runs on idle rows
+  // ===========================================================================
+  int cases_done;
+
+  task automatic expect_status(input int port, input logic [31:0] expected, input string situation);
+    logic [31:0] status;
+    apb_read(port_register(port, REG_PORT_STATUS), status);
+    if (status != expected) begin
+      fail($sformatf("port %0d: PORT_STATUS %08h %s, expected %08h", port, status, situation, expected));
+    end
+  endtask
+
+  task automatic clear_status(input int port);
+    apb_write(port_register(port, REG_PORT_STATUS), FLAG_STICKY);
+    required_flags[port] = '0;
+    allowed_flags[port]  = '0;
+  endtask
+
+  // Runs without vectors send idle rows and markers only
+  function automatic void idle_stream();
+    for (int word = 0; word < CONFIG_WORDS; word++) begin
+      config_words[word] = '0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      frame_count[port]   = 0;
+      frame_base[port][0] = 0;
+      stream_done[port]   = 1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // APB reset
+  // ---------------------------------------------------------------------------
+  // One power-up state of the APB side: its reset synchronizer came up
+  // released, apb_pready came up high and a write of 0 to port 0 PORT_CONTROL
+  // looks launched. The run holds apb_clk low through the power-up reset, so
+  // only the asynchronous assertion of apb_rst_n can clear this state.
+  task automatic apb_power_up_state();
+    dut.u_clk_rst.u_apb_rst_sync.stage1_q = 1'b1;
+    dut.u_clk_rst.u_apb_rst_sync.stage2_q = 1'b1;
+    dut.u_regs.apb_state  = dut.u_regs.APB_IDLE;
+    dut.u_regs.req_q      = 1'b1;
+    dut.u_regs.apb_pready = 1'b1;
+    dut.u_regs.hold_write = 1'b1;
+    dut.u_regs.hold_addr  = port_register(0, REG_PORT_CONTROL) >> 2;
+    dut.u_regs.hold_wdata = '0;
+  endtask
+
+  task automatic check_apb_power_up();
+    logic [31:0] value;
+    string       faults;
+    faults = "";
+    if (pready_in_reset >= 0.0) begin
+      faults = $sformatf("; apb_pready high at %0.2f ns, inside the reset", pready_in_reset);
+    end
+    for (int port = 0; port < 4; port++) begin
+      apb_read(port_register(port, REG_PORT_CONTROL), value);
+      if (value != 32'h1) begin
+        faults = {faults, $sformatf("; port %0d PORT_CONTROL reads %08h, expected 00000001", port, value)};
+      end
+    end
+    apb_read(REG_SCRATCH, value);
+    if (value != 32'h0) begin
+      faults = {faults, $sformatf("; SCRATCH reads %08h, expected 00000000", value)};
+    end
+    if (faults != "") begin
+      fail({"apb: power-up reset with apb_clk held low", faults});
+    end
+  endtask
+
+  // A write of SCRATCH stays in its access phase while apb_rst_n falls
+  // between the edge where apb_pready rises and the next edge, so a pready
+  // still high at that edge would complete it.
+  task automatic apb_reset_after_pready(input real offset);
+    logic [31:0] value;
+    logic [31:0] written;
+    bit          slverr;
+    bit          aborted;
+    int          waited;
+    real         fall;
+
+    wait (!apb_lock);
+    apb_lock = 1;
+    pready_in_reset = -1.0;
+    @(posedge apb_clk);
+    #2.0;
+    apb_psel    = 1;
+    apb_penable = 0;
+    apb_pwrite  = 1;
+    apb_paddr   = REG_SCRATCH;
+    apb_pwdata  = 32'h5EED_0000 | 32'(random_below(65536));
+    @(posedge apb_clk);
+    #2.0;
+    apb_penable = 1;
+
+    // Edge where apb_pready rises
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      #0.25;
+      waited++;
+      if (waited > 100) begin
+        fail("apb: no pready for a write of SCRATCH");
+      end
+    end while (apb_pready !== 1'b1);
+
+    apb_held = 1;
+    #(offset - 0.25);
+    fall = $realtime;
+    apb_rst_n = 0;
+
+    // Sampled just ahead of the next edge, where the master takes pready
+    #(10.0 - offset - 0.25);
+    if (apb_pready !== 1'b0) begin
+      fail($sformatf("apb: apb_pready %b at the next apb_clk edge, with apb_rst_n low from %0.0f ns after the edge where it rose",
+                     apb_pready, offset));
+    end
+    @(posedge apb_clk);
+    #2.0;
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_held    = 0;
+    #(fall + 40.0 - $realtime);
+    apb_rst_n = 1;
+    if (pready_in_reset >= 0.0) begin
+      fail($sformatf("apb: apb_pready high %0.2f ns into an APB reset", pready_in_reset - fall));
+    end
+    apb_lock = 0;
+
+    // First access after the release
+    if (apb_clk) begin
+      @(negedge apb_clk);
+    end
+    @(posedge apb_clk);
+    #2.0;
+    written = 32'hC0DE_0000 | 32'(random_below(65536));
+    apb_access(1, REG_SCRATCH, written, value, slverr, aborted, 1);
+    if (aborted || slverr) begin
+      fail($sformatf("apb: first write after apb_rst_n released failed (aborted %0d pslverr %0d)", aborted, slverr));
+    end
+    apb_expect(REG_SCRATCH, written);
+  endtask
+
+  task automatic run_apb_reset();
+    for (int offset = 1; offset <= 9; offset++) begin
+      apb_reset_after_pready(real'(offset));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Relock after a lane or core reset
+  // ---------------------------------------------------------------------------
+  // When a reset takes the marker of some lanes and not of others, the others
+  // hold their markers and overflow while the port waits for the next period.
+  // That overflow must not be reported, since only ALIGN_LOSS belongs to a
+  // lane reset and no flag to a core reset.
+  task automatic run_relock();
+    int  marker;
+    int  lane;
+    real release_time;
+    real marker_time;
+    real offset;
+
+    // Lane P of port P reset across its marker
+    marker = 2048;
+    for (int port = 0; port < 4; port++) begin
+      wait_row_sent(port, marker - 1024 + 16);
+      expect_status(port, FLAG_ALIGNED, "before a lane reset");
+    end
+    cases_done = 0;
+    for (int port = 0; port < 4; port++) begin
+      fork
+        automatic int p = port;
+        begin
+          wait_lane_row(p, p, marker - 1 - p % 3);
+          #0.3;
+          lane_reset(p, p, 12.0 + 2.0 * real'(p), 0);
+          cases_done++;
+        end
+      join_none
+    end
+    wait (cases_done == 4);
+    for (int port = 0; port < 4; port++) begin
+      wait_row_sent(port, marker + 1024 + 16);
+      expect_status(port, FLAG_ALIGN_LOSS | FLAG_ALIGNED,
+                    $sformatf("after lane %0d was reset across its marker and the port relocked", port));
+      clear_status(port);
+    end
+
+    // Lane 3-P of port P released 0.5 to 4.5 ns before its marker arrives
+    marker = 4096;
+    for (int port = 0; port < 4; port++) begin
+      wait_row_sent(port, marker - 1024 + 16);
+      expect_status(port, FLAG_ALIGNED, "before a lane reset");
+    end
+    cases_done = 0;
+    for (int port = 0; port < 4; port++) begin
+      fork
+        automatic int  p = port;
+        automatic int  l = 3 - port;
+        automatic real early = 0.5 + 4.0 * real'(port) / 3.0;
+        automatic real rise;
+        begin
+          wait_lane_row(p, l, marker - 8);
+          rise = $realtime + 8.0 * rx_period[p] + rx_delay[p][l] - early;
+          #(rise - 12.0 - $realtime);
+          lane_reset(p, l, 12.0, 0);
+          cases_done++;
+        end
+      join_none
+    end
+    wait (cases_done == 4);
+    for (int port = 0; port < 4; port++) begin
+      wait_row_sent(port, marker + 1024 + 16);
+      expect_status(port, FLAG_ALIGN_LOSS | FLAG_ALIGNED,
+                    $sformatf("after lane %0d was released %0.2f ns before its marker and the port relocked",
+                              3 - port, 0.5 + 4.0 * real'(port) / 3.0));
+      clear_status(port);
+    end
+
+    // Core reset released next to the marker of port 0's earliest lane. The
+    // ports lie 0.6 ns apart, so each meets the release at another point.
+    for (int round = 0; round < 2; round++) begin
+      marker = 6144 + 2048 * round;
+      for (int port = 0; port < 4; port++) begin
+        wait_row_sent(port, marker - 1024 + 16);
+        expect_status(port, FLAG_ALIGNED, "before a core reset");
+      end
+      lane = earliest_lane(0);
+      wait_lane_row(0, lane, marker - 10);
+      marker_time  = $realtime + 10.0 * rx_period[0] + rx_delay[0][lane];
+      release_time = marker_time + (round == 0 ? 1.5 : -1.0);
+      #(release_time - 16.13 - $realtime);
+      core_reset(16.0);
+      for (int port = 0; port < 4; port++) begin
+        wait_row_sent(port, marker + 1024 + 16);
+        offset = release_time - marker_time - lane_lead(port, earliest_lane(port)) + lane_lead(0, lane);
+        expect_status(port, FLAG_ALIGNED,
+                      $sformatf("one marker period after a core reset released %0.2f ns %0s the marker of lane %0d",
+                                offset < 0.0 ? -offset : offset, offset < 0.0 ? "before" : "after",
+                                earliest_lane(port)));
+        clear_status(port);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bad block in a marker row
+  // ---------------------------------------------------------------------------
+  // In row 0 of a period one lane of each port carries a bad block where its
+  // marker belongs. Over the three rounds every lane carries each kind.
+  task automatic run_marker_error();
+    int marker;
+    int lane;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      marker = 2048 * (kind + 1);
+      for (int port = 0; port < 4; port++) begin
+        wait_row_sent(port, marker - 1024 + 16);
+        if (rows_made[port] >= marker) begin
+          fail($sformatf("port %0d: marker row %0d was made before its bad block was set", port, marker));
+        end
+        marker_bad_block[port] = bad_marker_block((port + kind) % 4, kind);
+        marker_bad_lane[port]  = (port + kind) % 4;
+      end
+      for (int port = 0; port < 4; port++) begin
+        expect_status(port, FLAG_ALIGNED, "before a bad marker");
+      end
+
+      for (int port = 0; port < 4; port++) begin
+        lane = (port + kind) % 4;
+        wait_row_sent(port, marker + 16);
+        expect_status(port, FLAG_BLOCK_ERROR | FLAG_ALIGN_LOSS,
+                      $sformatf("after lane %0d sent %s in place of its marker", lane, bad_marker_name(kind)));
+        clear_status(port);
+      end
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      wait_row_sent(port, marker + 1024 + 16);
+    end
+  endtask
+
+  // ===========================================================================
   // Settings of each run
   // ===========================================================================
   task automatic configure();
@@ -1947,8 +2314,16 @@ module cad_tb;
         u_axi.latency_min     = 10;
         u_axi.latency_max     = 200;
       end
-      "skew": begin
+      "skew", "marker_error": begin
         skew = '{'{0, 1, 2, 3}, '{4, 0, 2, 1}, '{0, 4, 4, 0}, '{3, 3, 0, 4}};
+      end
+      "relock": begin
+        skew = '{'{0, 1, 2, 3}, '{4, 0, 2, 1}, '{0, 4, 4, 0}, '{3, 3, 0, 4}};
+        for (int port = 0; port < 4; port++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            rx_phase[port][lane] = 0.2 + 0.6 * real'(port) + 0.1 * real'(lane);
+          end
+        end
       end
       "overflow": begin
         // Lanes 1 to 3 a third of a period apart, so that while they all
@@ -2030,6 +2405,7 @@ module cad_tb;
       end
       marker_fault_lane[port] = -1;
       marker_place_lane[port] = -1;
+      marker_bad_lane[port]   = -1;
       trigger_pending[port]   = 0;
       risk_sticky[port]       = 0;
       chk_frame[port]         = 0;
@@ -2045,7 +2421,11 @@ module cad_tb;
       end
     end
 
-    load_vectors();
+    if (test_name inside {"apb_reset", "relock", "marker_error"}) begin
+      idle_stream();
+    end else begin
+      load_vectors();
+    end
     configure();
     for (int port = 0; port < 4; port++) begin
       rows_made[port] = row_origin;
@@ -2056,6 +2436,13 @@ module cad_tb;
       core_length = 16.0;
       apb_length  = 40.0;
       lane_length = 12.0;
+    end else if (test_name == "apb_reset") begin
+      core_length    = 60.0;
+      apb_length     = 60.0;
+      lane_length    = 50.0;
+      apb_clock_hold = apb_length + 20.0;
+      pready_watch   = 1;
+      apb_power_up_state();
     end else begin
       core_length = 100.0;
       apb_length  = 100.0;
@@ -2117,18 +2504,25 @@ module cad_tb;
       end
     end
 
+    if (test_name == "apb_reset") begin
+      check_apb_power_up();
+    end
+
     case (test_name)
-      "workload":   run_workload();
+      "workload":     run_workload();
       "fills": begin
         wait_barrier();
         release_barrier(0);
       end
-      "lanefault":  run_lanefault();
-      "distances":  run_distances();
-      "overflow":   run_overflow();
-      "skew":       run_skew();
-      "invalidate": run_invalidate();
-      "rst_min":    run_rst_min();
+      "lanefault":    run_lanefault();
+      "distances":    run_distances();
+      "overflow":     run_overflow();
+      "skew":         run_skew();
+      "invalidate":   run_invalidate();
+      "rst_min":      run_rst_min();
+      "apb_reset":    run_apb_reset();
+      "relock":       run_relock();
+      "marker_error": run_marker_error();
       default: begin
       end
     endcase

@@ -203,9 +203,9 @@ module cad_deskew
           row_token_q[lane] <= TOKEN_NONE;
         end
       end
-      block_error_q    <= row_good & (|head_error);
+      block_error_q    <= row_pop & ~fault & (|head_error);
       align_loss_q     <= marker_loss;
-      overflow_event_q <= overflow_any;
+      overflow_event_q <= overflow_any & aligned_q;
     end
   end
 

@@ -66,7 +66,9 @@ module cad_regs
   logic        answer_error;
   logic        launch;
 
-  cad_sync2 u_ack_sync (
+  cad_sync2 #(
+    .ASYNC_CLEAR (1'b1)
+  ) u_ack_sync (
     .clk       (apb_clk),
     .clear_n   (apb_rst_n),
     .scan_mode (1'b0),
@@ -76,8 +78,10 @@ module cad_regs
 
   assign launch = (apb_state == APB_IDLE) && apb_psel && apb_penable && !ack_sync;
 
-  // Access launch and completion
-  always_ff @(posedge apb_clk) begin
+  // Access launch and completion. The APB reset clears them without a clock
+  // edge, so that apb_pready is low from its assertion on and no access is
+  // launched to the core side before apb_clk runs.
+  always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       apb_state   <= APB_IDLE;
       req_q       <= 1'b0;

@@ -78,11 +78,13 @@ The register file is an APB slave on the west edge, clocked by ``apb_clk``.
 Inputs have 4 ns of input delay and outputs are valid 4 ns after the clock.
 Every access is extended by ``apb_pready`` while it crosses into the core
 domain and back. ``apb_paddr`` bits 1:0 are ignored, and ``apb_prdata`` is
-undefined on a write. A global or port access takes 4 wait states, so it
-lasts 6 ``apb_clk`` cycles with its setup phase (60 ns). A port access spends
-4 core cycles more in the core domain than a global one (the issue register,
-the partition pin register, the partition answer register and the arrival
-register at the top), which those wait states cover at the rated clocks.
+undefined on a write. Every access, mapped or not, takes 4 wait states, or 5
+when its setup phase directly follows the previous access phase. With 4 wait
+states an access lasts 6 ``apb_clk`` cycles with its setup phase (60 ns). A
+port access spends 4 core cycles more in the core domain than a global one
+(the issue register, the partition pin register, the partition answer register
+and the arrival register at the top), which those wait states cover at the
+rated clocks.
 
 ==================  =====  =====  ===============================================
 Port                Dir    Width  Description
@@ -204,10 +206,12 @@ target credit.
 All registers are 32 bits wide. Global registers are at 0x000 to 0x01F and
 port *P* has its registers at 0x100 x (*P* + 1) + 0x00 to 0x10. An access to
 any other address (0x020 to 0x0FF, port offsets 0x14 to 0xFC, and 0x500 to
-0xFFF) completes with ``apb_pslverr`` high, reads 0 and writes nothing.
-Writes to read-only registers are ignored. Counters are 32 bits, wrap, and
-clear with ``core_rst_n``. The global registers are listed in the following
-table.
+0xFFF) completes with ``apb_pslverr`` high, reads 0 and writes nothing. Writes
+to read-only registers are ignored. Bits without a field read 0, and writes to
+them are ignored. Counters are 32 bits, wrap, and clear with ``core_rst_n``.
+``HIT_COUNT`` and ``MISS_COUNT`` count each request once, when it is accepted
+as a hit or into a miss entry. The global registers are listed in the
+following table.
 
 =======  ====================  ======  ==========  =====================================================
 Offset   Register              Access  Reset       Fields
@@ -266,8 +270,8 @@ Two requests for one bank in one cycle  One is issued, by a priority that rotate
                                         and the other waits in its port's queue. A tag copy also serves one
                                         lookup per cycle, so ports 0 and 1 (or 2 and 3) that both need a
                                         lookup are taken one at a time.
-Two ports missing the same line in one  The miss table takes one miss per cycle and alternates between the
-cycle                                   two tag copies when both offer one. The first miss allocates the
+Two ports missing one line in a cycle   The miss table takes one miss per cycle and alternates between the
+                                        two tag copies when both offer one. The first miss allocates the
                                         entry and issues the only burst, and the second is retried from its
                                         port's queue and joins the entry. Both return the filled line. Which
                                         port allocates is free.
@@ -280,8 +284,8 @@ A fill and a hit in one set             The hit is served from its own way. The 
 A replay and a new request              The replay issues first. A new request of the same port, or one for
                                         the same bank, waits at least one cycle. Returns of different ROB
                                         entries come in any order.
-A third miss to a set whose two ways    No way can be chosen as a victim, because a way stays owned until the
-are both filling                        last replay of its fill has issued. The miss is retried from its
+Miss to a set with both ways filling    No way can be chosen as a victim, because a way stays owned until the
+                                        last replay of its fill has issued. The miss is retried from its
                                         port's queue until then.
 A full miss table                       A miss of a new line is retried until an entry frees. A miss of a
                                         line in flight joins its entry while the entry has fewer than four
@@ -293,8 +297,8 @@ An APB write to a running port          The write reaches the port after the cro
                                         effect in one core cycle. Its order against the traffic is free.
                                         ``ENABLE`` acts at the next frame start, and a sticky flag whose event
                                         meets its clearing write stays set.
-An invalidation with misses             The walk starts in the core cycle after the write and clears the
-outstanding                             256 sets in at least 256 cycles. No new request issues while it
+Invalidation with misses outstanding    The walk starts in the core cycle after the write and clears the
+                                        256 sets in at least 256 cycles. No new request issues while it
                                         runs, though replays of fills in flight do.
                                         Every miss entry in flight is marked at the start. Its fill completes
                                         and its waiting requests return the fetched data, but the line is not
@@ -327,6 +331,8 @@ Interface            Reset                   Behaviour
 Lanes of a port      Lane reset or core      Blocks on the lane are ignored from the assertion, and the lane
                      reset                   clock may stop. The port drops alignment and, after the release,
                                              locks at the next marker period (up to 1,024 rows, about 2.6 us).
+                                             After the release the lane takes blocks from the third ``rx_clk``
+                                             edge on.
 Target output        Core reset              A beat can still transfer on the first three edges after the
                                              assertion. After the third edge ``tgt_valid`` is low and
                                              ``tgt_ready`` is ignored. After the release the port sends beats
@@ -336,8 +342,9 @@ AXI4 read master     Core reset              ``axi_arvalid`` and ``axi_rready`` 
                                              not accepted. A burst in flight is lost, so the AXI slave must be
                                              reset with ``core_rst_n``. Both outputs may rise again after the
                                              4th edge after the release.
-APB slave            APB reset               ``apb_pready`` is low, and the access in progress is lost. An access
-                                             that starts in the first ``apb_clk`` cycle after the release
+APB slave            APB reset               ``apb_pready`` is low from the assertion of ``apb_rst_n`` on, which
+                                             needs no ``apb_clk`` edge, and the access in progress is lost. An
+                                             access that starts in the first ``apb_clk`` cycle after the release
                                              completes normally.
 APB slave            Core reset              An access that is not yet answered is held with ``apb_pready`` low
                                              and completes after the release.

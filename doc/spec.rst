@@ -31,18 +31,20 @@ is high. Bits 65:64 of ``rx_block`` are the sync header and bits 63:0 the
 payload, with payload byte *i* in bits 8\ *i*\ +7 to 8\ *i*. The block types
 are listed in the following table.
 
-==========  ===========  ======================================================
-Header      Byte 0       Block
-==========  ===========  ======================================================
-``01``      any          Data block, eight payload bytes
-``10``      ``0x1E``     Idle, no payload
-``10``      ``0x78``     Frame start, no payload (the next payload byte begins a frame)
-``10``      ``0x4B``     Alignment marker, byte 1 is the lane number (0 to 3) and
-                         bytes 2 to 7 are ``5A C3 A5 3C 96 F0``
-``10``      other        Block error
-``00``      any          Block error
-``11``      any          Block error
-==========  ===========  ======================================================
+============================  ===========  ==============================================================
+Header (``rx_block[65:64]``)  Byte 0       Block
+============================  ===========  ==============================================================
+``01``                        any          Data block, eight payload bytes
+``10``                        ``0x1E``     Idle, no payload
+``10``                        ``0x78``     Frame start, no payload (the next payload byte begins a frame)
+``10``                        ``0x4B``     Alignment marker, byte 1 is the lane number (0 to 3) and
+                                           bytes 2 to 7 are ``5A C3 A5 3C 96 F0``. A ``0x4B`` block
+                                           with another lane number or pattern is an alignment fault,
+                                           never a block error.
+``10``                        other        Block error
+``00``                        any          Block error
+``11``                        any          Block error
+============================  ===========  ==============================================================
 
 2.2 Alignment markers
 ---------------------
@@ -64,7 +66,16 @@ The lanes can arrive skewed against each other by up to 4 blocks
    whenever all four lanes have a block. Row 0 of each period of 1,024 rows
    must hold four markers, and no other row may hold a marker. A violation,
    a lane reset or a buffer overflow drops alignment on all four lanes, and
-   locking starts again at step 1.
+   locking starts again at step 1. An overflow while retirement is stopped
+   leaves the port unaligned until retirement resumes, and it relocks at the
+   next marker period after that.
+
+While the port is not aligned, the lanes that hold a marker keep writing the
+blocks behind their markers, and a lane that missed the marker waits for the
+next one. Their buffers can then overflow. Such an overflow drops the held
+markers without setting ``OVERFLOW``, and the port locks at the next marker
+period at which all four lanes show their markers together. This can happen
+after a lane reset or a core reset that is released near a marker row.
 
 Skew beyond 4 blocks is not supported. When it is large enough to fill the
 early lane's buffer, that buffer overflows and the port does not lock while
@@ -76,9 +87,11 @@ the skew persists.
 Within an aligned row, lanes are taken in order 0 to 3. A data block adds its
 eight payload bytes to the port's byte stream. Idles and markers add nothing.
 A frame start block marks the next byte of the stream as the first byte of a
-frame. Every frame starts at a frame start block and ends with an end record.
-Bytes outside a frame are discarded, and this includes the bytes that follow
-an end record in the same beat.
+frame. A frame start takes effect with the next data word, so starts with no
+byte between them open one frame, and a frame that a start cuts is closed when
+that word arrives. Every frame starts at a frame start block and ends with an
+end record. Bytes outside a frame are discarded, and this includes the bytes
+that follow an end record in the same beat.
 
 A port takes a frame only while its ``ENABLE`` bit is set, as section 3.2 of
 the Bolsover-CAD Interface Specification describes.
@@ -106,7 +119,7 @@ the frame has produced so far:
 * An add appends its literal bytes.
 * A run appends *length* copies of *value*. Lengths are 1 to 65,536.
 * A copy appends *length* bytes of the reference store from the 40-bit byte
-  address.
+  address. Source addresses wrap at 2\ :sup:`40`.
 * A target copy appends *length* bytes, where byte *T* + *i* equals byte
   *T* + *i* - *d* of the same frame. The distance *d* is 1 to 1,024 and must
   not exceed *T*. When *d* is less than the length, the copy repeats its own
@@ -137,25 +150,32 @@ the abort, in order, and then its last partial beat, if any, with its byte
 enables. Input is then discarded up to the next frame start block. The error
 outcomes are listed in the following table.
 
-======================================  ===================  ============================================
-Condition                               Status flag          Outcome
-======================================  ===================  ============================================
-Bad sync header or unknown control      ``BLOCK_ERROR``      Block dropped, frame in progress aborted
-Marker out of place or wrong lane       ``ALIGN_LOSS``       Alignment dropped, frame aborted, relock
-Elastic buffer overflow                 ``OVERFLOW``         Alignment dropped on all lanes, frame aborted
-Lane reset while aligned                ``ALIGN_LOSS``       As a marker fault
-Unknown opcode                          ``FORMAT_ERROR``     Frame aborted before the record
-Target copy distance beyond the frame   ``FORMAT_ERROR``     Frame aborted before the record
-Frame start inside a frame              ``FORMAT_ERROR``     Old frame aborted, new frame begins
-                                                             (discarded while ``ENABLE`` is 0)
-End length differs from *T*             ``LENGTH_ERROR``     Frame ends normally
-AXI error on a reference beat           ``AXI_ERROR``        The beat's bytes are zero, frame continues
-======================================  ===================  ============================================
+=====================================================  ===================  ============================================
+Condition                                              Status flag          Outcome
+=====================================================  ===================  ============================================
+Bad sync header or unknown control                     ``BLOCK_ERROR``      Block dropped, frame in progress aborted
+Marker out of place or wrong lane                      ``ALIGN_LOSS``       Alignment dropped, frame aborted, relock
+Elastic buffer overflow while aligned                  ``OVERFLOW``         Alignment dropped on all lanes, frame aborted
+Elastic buffer overflow while not aligned              none                 Held markers dropped (section 2.2)
+Lane reset while aligned                               ``ALIGN_LOSS``       As a marker fault
+Unknown opcode                                         ``FORMAT_ERROR``     Frame aborted before the record
+Target copy distance above 1,024 or beyond the frame   ``FORMAT_ERROR``     Frame aborted before the record
+Frame start inside a frame                             ``FORMAT_ERROR``     Old frame aborted, new frame begins
+                                                                            (discarded while ``ENABLE`` is 0)
+End length differs from *T*                            ``LENGTH_ERROR``     Frame ends normally
+AXI error on a reference beat                          ``AXI_ERROR``        The beat's bytes are zero, frame continues
+=====================================================  ===================  ============================================
+
+``BLOCK_ERROR`` is set for a bad block in every row that is read while the
+port is aligned, whatever ``ENABLE`` is. A bad block in place of a marker
+therefore sets both ``ALIGN_LOSS`` and ``BLOCK_ERROR``. Blocks that the lanes
+discard while the port is not aligned are not checked.
 
 For a format error the output is exact, because it holds every record before
-the bad one. For the lane faults the point of abort depends on timing, so the
-output of the frame is a prefix of its decoded bytes that ends on a record
-boundary.
+the bad one. A block error is passed on in order, so its output is exact as
+well. The lane faults are marker faults, overflows and lane resets. For them
+the point of abort depends on timing, so the output of the frame is a prefix
+of its decoded bytes that ends on a record boundary.
 
 The following rules fix the outcome where these events meet:
 
@@ -229,7 +249,8 @@ can stall the port must therefore pace its stream as follows:
   entry per cycle, and a record takes one entry for every 16 source bytes it
   touches (a 1,024-byte copy at a random offset takes 65), so a stream of
   copies or short records needs idle rows between records to match the
-  entry rate, and no more than 96 bytes may wait in the port beyond it.
+  entry rate, and no more than 9 words (72 bytes) may wait in the port
+  beyond it.
 * A receiver that holds ``tgt_ready`` low needs the same idle rows for the
   time it is low.
 
@@ -421,8 +442,9 @@ The spare cycles are the delay beyond the uncontended round trip that an entry
 can take without lowering the rate, for example when two ports contend for a
 bank. The unit bench of the ROB and window, with every return exactly seven
 cycles after its request, measured 788, 886 and 984.9 full beats per
-1,000 cycles at depths 8, 9 and 10 to 24. The throughput target is at least 960 beats per 1,000 cycles at the
-chosen depth.
+1,000 cycles at depths 8, 9 and 10 to 24. The throughput target is at least
+960 beats per 1,000 cycles at the chosen depth. The target holds for each
+port with all four ports streaming hits.
 
 Neither credit loop lowers this rate. A request credit returns when its
 request is accepted as a hit or into a wait list, and is usable for

@@ -36,6 +36,11 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name  = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# ---- power ----
+# Power and static IR drop are judged at the slow corner, as every target is.
+[power]
+corner = "SS"
+
 # ---- modes ----
 [[mode]]
 name = "func"

@@ -34,11 +34,16 @@ set block [ord::get_db_block]
 set core_net [[$block findBTerm core_clk] getNet]
 set memory_partners [detach_memory_pins [clock_nets_below $core_net]]
 
+# The trees take no non-default rule. At the top, the builder's own rule
+# (double spacing on the root net of every tree) tripled the detailed
+# route's time, and the tree-stage figures were the same without it (run
+# r26).
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
-    -balance_levels
+    -balance_levels \
+    -apply_ndr none
 
 flow_figure memory_leaf_buffers [attach_memory_pins $memory_partners core_clk_memory]
 

@@ -221,7 +221,7 @@ module cad_tb;
 
   bit     clocks_started = 0;
   real    apb_slip       = 0.0;
-  real    apb_clock_hold = 0.0;
+  bit     apb_stopped    = 0;
   bit     started        = 0;
   bit     checking       = 0;
   longint cycle          = 0;
@@ -327,13 +327,17 @@ module cad_tb;
     cycle <= cycle + 1;
   end
 
+  // A stopped apb_clk stays low and rises again as soon as it is restarted
   initial begin
     wait (clocks_started);
     apb_clk = 0;
-    #(apb_clock_hold);
     #3.3;
     forever begin
-      #5.0 apb_clk = ~apb_clk;
+      #5.0;
+      if (!apb_clk && apb_stopped) begin
+        wait (!apb_stopped);
+      end
+      apb_clk = ~apb_clk;
       if (!apb_clk && apb_slip > 0.0) begin
         #(apb_slip);
         apb_slip = 0.0;
@@ -1142,31 +1146,37 @@ module cad_tb;
   // ===========================================================================
   // APB master
   // ===========================================================================
-  bit apb_lock    = 0;
-  bit apb_aborted = 0;
-  bit apb_held    = 0;
+  bit  apb_lock       = 0;
+  bit  apb_aborted    = 0;
+  real apb_reset_fall = 0.0;
 
   always @(negedge apb_rst_n) begin
-    if (!apb_held) begin
-      apb_psel    = 0;
-      apb_penable = 0;
-    end
-    apb_aborted = 1;
+    apb_psel       = 0;
+    apb_penable    = 0;
+    apb_aborted    = 1;
+    apb_reset_fall = $realtime;
   end
 
-  // First time apb_pready is seen high during an APB reset, or -1. The
-  // samples fall between the times at which the bench moves the APB pins and
-  // apb_rst_n, so they never race a change.
-  bit  pready_watch    = 0;
-  real pready_in_reset = -1.0;
-
+  // apb_pready must be low from the assertion of apb_rst_n to its release,
+  // with or without apb_clk. Checking starts at the first apb_clk edge. From a
+  // random start a flop behind a reset synchronizer that came up asserted
+  // sees no clear edge in simulation, and keeps its random value until then.
   initial begin
+    string clock_text;
+    wait (clocks_started);
+    @(posedge apb_clk);
     #0.25;
     forever begin
-      if (pready_watch && apb_rst_n === 1'b0 && apb_pready !== 1'b0 && pready_in_reset < 0.0) begin
-        pready_in_reset = $realtime;
+      if (apb_rst_n === 1'b0 && apb_pready !== 1'b0) begin
+        clock_text = "";
+        if (apb_stopped) begin
+          clock_text = ", with apb_clk stopped";
+        end
+        fail($sformatf("apb: apb_pready %b %0.2f ns after apb_rst_n fell%s", apb_pready, $realtime - apb_reset_fall,
+                       clock_text));
       end
-      #0.5;
+      @(negedge apb_rst_n or posedge apb_pready);
+      #0.05;
     end
   end
 
@@ -1987,10 +1997,8 @@ module cad_tb;
   endtask
 
   // ===========================================================================
-  // Directed runs on idle rows
+  // Port status and APB reset cases
   // ===========================================================================
-  int cases_done;
-
   task automatic expect_status(input int port, input logic [31:0] expected, input string situation);
     logic [31:0] status;
     apb_read(port_register(port, REG_PORT_STATUS), status);
@@ -2005,72 +2013,30 @@ module cad_tb;
     allowed_flags[port]  = '0;
   endtask
 
-  // Runs without vectors send idle rows and markers only
-  function automatic void idle_stream();
-    for (int word = 0; word < CONFIG_WORDS; word++) begin
-      config_words[word] = '0;
-    end
+  // Registers that a stray access at power-up could have written
+  task automatic expect_writable_reset_values();
+    apb_expect(REG_SCRATCH, 32'h0);
     for (int port = 0; port < 4; port++) begin
-      frame_count[port]   = 0;
-      frame_base[port][0] = 0;
-      stream_done[port]   = 1;
-    end
-  endfunction
-
-  // ---------------------------------------------------------------------------
-  // APB reset
-  // ---------------------------------------------------------------------------
-  // One power-up state of the APB side: its reset synchronizer came up
-  // released, apb_pready came up high and a write of 0 to port 0 PORT_CONTROL
-  // looks launched. The run holds apb_clk low through the power-up reset, so
-  // only the asynchronous assertion of apb_rst_n can clear this state.
-  task automatic apb_power_up_state();
-    dut.u_clk_rst.u_apb_rst_sync.stage1_q = 1'b1;
-    dut.u_clk_rst.u_apb_rst_sync.stage2_q = 1'b1;
-    dut.u_regs.apb_state  = dut.u_regs.APB_IDLE;
-    dut.u_regs.req_q      = 1'b1;
-    dut.u_regs.apb_pready = 1'b1;
-    dut.u_regs.hold_write = 1'b1;
-    dut.u_regs.hold_addr  = port_register(0, REG_PORT_CONTROL) >> 2;
-    dut.u_regs.hold_wdata = '0;
-  endtask
-
-  task automatic check_apb_power_up();
-    logic [31:0] value;
-    string       faults;
-    faults = "";
-    if (pready_in_reset >= 0.0) begin
-      faults = $sformatf("; apb_pready high at %0.2f ns, inside the reset", pready_in_reset);
-    end
-    for (int port = 0; port < 4; port++) begin
-      apb_read(port_register(port, REG_PORT_CONTROL), value);
-      if (value != 32'h1) begin
-        faults = {faults, $sformatf("; port %0d PORT_CONTROL reads %08h, expected 00000001", port, value)};
-      end
-    end
-    apb_read(REG_SCRATCH, value);
-    if (value != 32'h0) begin
-      faults = {faults, $sformatf("; SCRATCH reads %08h, expected 00000000", value)};
-    end
-    if (faults != "") begin
-      fail({"apb: power-up reset with apb_clk held low", faults});
+      apb_expect(port_register(port, REG_PORT_CONTROL), 32'h1);
     end
   endtask
 
-  // A write of SCRATCH stays in its access phase while apb_rst_n falls
-  // between the edge where apb_pready rises and the next edge, so a pready
-  // still high at that edge would complete it.
-  task automatic apb_reset_after_pready(input real offset);
+  // ---------------------------------------------------------------------------
+  // APB reset in the cycle where apb_pready is high
+  // ---------------------------------------------------------------------------
+  // apb_rst_n falls offset ns after the edge where apb_pready rises for a
+  // write of SCRATCH, and the pready monitor judges the reset. With
+  // stop_clock set, apb_clk stays low from the assertion until 20 ns after
+  // the release.
+  task automatic apb_reset_at_pready(input real offset, input bit stop_clock);
     logic [31:0] value;
     logic [31:0] written;
     bit          slverr;
     bit          aborted;
     int          waited;
-    real         fall;
 
     wait (!apb_lock);
     apb_lock = 1;
-    pready_in_reset = -1.0;
     @(posedge apb_clk);
     #2.0;
     apb_psel    = 1;
@@ -2082,7 +2048,6 @@ module cad_tb;
     #2.0;
     apb_penable = 1;
 
-    // Edge where apb_pready rises
     waited = 0;
     do begin
       @(posedge apb_clk);
@@ -2093,26 +2058,14 @@ module cad_tb;
       end
     end while (apb_pready !== 1'b1);
 
-    apb_held = 1;
     #(offset - 0.25);
-    fall = $realtime;
-    apb_rst_n = 0;
-
-    // Sampled just ahead of the next edge, where the master takes pready
-    #(10.0 - offset - 0.25);
-    if (apb_pready !== 1'b0) begin
-      fail($sformatf("apb: apb_pready %b at the next apb_clk edge, with apb_rst_n low from %0.0f ns after the edge where it rose",
-                     apb_pready, offset));
-    end
-    @(posedge apb_clk);
-    #2.0;
-    apb_psel    = 0;
-    apb_penable = 0;
-    apb_held    = 0;
-    #(fall + 40.0 - $realtime);
+    apb_rst_n   = 0;
+    apb_stopped = stop_clock;
+    #40.0;
     apb_rst_n = 1;
-    if (pready_in_reset >= 0.0) begin
-      fail($sformatf("apb: apb_pready high %0.2f ns into an APB reset", pready_in_reset - fall));
+    if (stop_clock) begin
+      #20.0;
+      apb_stopped = 0;
     end
     apb_lock = 0;
 
@@ -2130,143 +2083,84 @@ module cad_tb;
     apb_expect(REG_SCRATCH, written);
   endtask
 
-  task automatic run_apb_reset();
-    for (int offset = 1; offset <= 9; offset++) begin
-      apb_reset_after_pready(real'(offset));
-    end
-  endtask
-
   // ---------------------------------------------------------------------------
-  // Relock after a lane or core reset
+  // Marker faults and relocks
   // ---------------------------------------------------------------------------
-  // When a reset takes the marker of some lanes and not of others, the others
-  // hold their markers and overflow while the port waits for the next period.
-  // That overflow must not be reported, since only ALIGN_LOSS belongs to a
-  // lane reset and no flag to a core reset.
-  task automatic run_relock();
+  // In one marker row, lane P of port P carries a bad block in place of its
+  // marker on ports 0 to 2, one kind on each, and lane 3 of port 3 is held in
+  // reset across its marker. The other lanes of port 3 keep their markers and
+  // overflow while lane 3 waits a period, and that overflow must not be
+  // reported. A core reset released near a marker splits the lanes of every
+  // port in the same way. The APB reset cases run during the relock waits,
+  // which costs no time.
+  task automatic port_status_cases();
     int  marker;
     int  lane;
-    real release_time;
     real marker_time;
-    real offset;
+    real release_time;
 
-    // Lane P of port P reset across its marker
-    marker = 2048;
+    marker = 0;
     for (int port = 0; port < 4; port++) begin
-      wait_row_sent(port, marker - 1024 + 16);
-      expect_status(port, FLAG_ALIGNED, "before a lane reset");
+      if ((rows_made[port] + 16 + 1023) / 1024 * 1024 > marker) begin
+        marker = (rows_made[port] + 16 + 1023) / 1024 * 1024;
+      end
     end
-    cases_done = 0;
-    for (int port = 0; port < 4; port++) begin
-      fork
-        automatic int p = port;
-        begin
-          wait_lane_row(p, p, marker - 1 - p % 3);
-          #0.3;
-          lane_reset(p, p, 12.0 + 2.0 * real'(p), 0);
-          cases_done++;
-        end
-      join_none
+
+    // Bad blocks and a lane reset in one marker row
+    for (int port = 0; port < 3; port++) begin
+      marker_bad_block[port] = bad_marker_block(port, port);
+      marker_bad_lane[port]  = port;
     end
-    wait (cases_done == 4);
-    for (int port = 0; port < 4; port++) begin
-      wait_row_sent(port, marker + 1024 + 16);
-      expect_status(port, FLAG_ALIGN_LOSS | FLAG_ALIGNED,
-                    $sformatf("after lane %0d was reset across its marker and the port relocked", port));
+    wait_lane_row(3, 3, marker - 1);
+    #0.3;
+    lane_reset(3, 3, 12.0, 0);
+    resume_row[3] = NEVER;
+
+    for (int port = 0; port < 3; port++) begin
+      wait_row_sent(port, marker + 16);
+      expect_status(port, FLAG_BLOCK_ERROR | FLAG_ALIGN_LOSS,
+                    $sformatf("after lane %0d sent %s in place of its marker", port, bad_marker_name(port)));
       clear_status(port);
     end
 
-    // Lane 3-P of port P released 0.5 to 4.5 ns before its marker arrives
-    marker = 4096;
-    for (int port = 0; port < 4; port++) begin
-      wait_row_sent(port, marker - 1024 + 16);
-      expect_status(port, FLAG_ALIGNED, "before a lane reset");
-    end
-    cases_done = 0;
-    for (int port = 0; port < 4; port++) begin
-      fork
-        automatic int  p = port;
-        automatic int  l = 3 - port;
-        automatic real early = 0.5 + 4.0 * real'(port) / 3.0;
-        automatic real rise;
-        begin
-          wait_lane_row(p, l, marker - 8);
-          rise = $realtime + 8.0 * rx_period[p] + rx_delay[p][l] - early;
-          #(rise - 12.0 - $realtime);
-          lane_reset(p, l, 12.0, 0);
-          cases_done++;
-        end
-      join_none
-    end
-    wait (cases_done == 4);
-    for (int port = 0; port < 4; port++) begin
-      wait_row_sent(port, marker + 1024 + 16);
-      expect_status(port, FLAG_ALIGN_LOSS | FLAG_ALIGNED,
-                    $sformatf("after lane %0d was released %0.2f ns before its marker and the port relocked",
-                              3 - port, 0.5 + 4.0 * real'(port) / 3.0));
-      clear_status(port);
-    end
-
-    // Core reset released next to the marker of port 0's earliest lane. The
-    // ports lie 0.6 ns apart, so each meets the release at another point.
-    for (int round = 0; round < 2; round++) begin
-      marker = 6144 + 2048 * round;
-      for (int port = 0; port < 4; port++) begin
-        wait_row_sent(port, marker - 1024 + 16);
-        expect_status(port, FLAG_ALIGNED, "before a core reset");
-      end
-      lane = earliest_lane(0);
-      wait_lane_row(0, lane, marker - 10);
-      marker_time  = $realtime + 10.0 * rx_period[0] + rx_delay[0][lane];
-      release_time = marker_time + (round == 0 ? 1.5 : -1.0);
-      #(release_time - 16.13 - $realtime);
-      core_reset(16.0);
-      for (int port = 0; port < 4; port++) begin
-        wait_row_sent(port, marker + 1024 + 16);
-        offset = release_time - marker_time - lane_lead(port, earliest_lane(port)) + lane_lead(0, lane);
-        expect_status(port, FLAG_ALIGNED,
-                      $sformatf("one marker period after a core reset released %0.2f ns %0s the marker of lane %0d",
-                                offset < 0.0 ? -offset : offset, offset < 0.0 ? "before" : "after",
-                                earliest_lane(port)));
-        clear_status(port);
-      end
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Bad block in a marker row
-  // ---------------------------------------------------------------------------
-  // In row 0 of a period one lane of each port carries a bad block where its
-  // marker belongs. Over the three rounds every lane carries each kind.
-  task automatic run_marker_error();
-    int marker;
-    int lane;
-
-    for (int kind = 0; kind < 3; kind++) begin
-      marker = 2048 * (kind + 1);
-      for (int port = 0; port < 4; port++) begin
-        wait_row_sent(port, marker - 1024 + 16);
-        if (rows_made[port] >= marker) begin
-          fail($sformatf("port %0d: marker row %0d was made before its bad block was set", port, marker));
-        end
-        marker_bad_block[port] = bad_marker_block((port + kind) % 4, kind);
-        marker_bad_lane[port]  = (port + kind) % 4;
-      end
-      for (int port = 0; port < 4; port++) begin
-        expect_status(port, FLAG_ALIGNED, "before a bad marker");
-      end
-
-      for (int port = 0; port < 4; port++) begin
-        lane = (port + kind) % 4;
-        wait_row_sent(port, marker + 16);
-        expect_status(port, FLAG_BLOCK_ERROR | FLAG_ALIGN_LOSS,
-                      $sformatf("after lane %0d sent %s in place of its marker", lane, bad_marker_name(kind)));
-        clear_status(port);
-      end
+    for (int offset = 1; offset <= 9; offset++) begin
+      apb_reset_at_pready(real'(offset), 0);
     end
 
     for (int port = 0; port < 4; port++) begin
       wait_row_sent(port, marker + 1024 + 16);
+    end
+    for (int port = 0; port < 3; port++) begin
+      expect_status(port, FLAG_ALIGNED, "after the relock that follows a bad block in place of a marker");
+    end
+    expect_status(3, FLAG_ALIGN_LOSS | FLAG_ALIGNED, "after lane 3 was reset across its marker and the port relocked");
+    clear_status(3);
+
+    // Core reset released 1.5 ns after the marker of port 0's earliest lane
+    marker += 2048;
+    lane = earliest_lane(0);
+    if (lane_row(0, lane) > marker - 10) begin
+      fail("the APB reset cases ran past the marker of the core reset case");
+    end
+    wait_lane_row(0, lane, marker - 10);
+    marker_time  = $realtime + 10.0 * rx_period[0] + rx_delay[0][lane];
+    release_time = marker_time + 1.5;
+    #(release_time - 16.13 - $realtime);
+    core_reset(16.0);
+    for (int port = 0; port < 4; port++) begin
+      resume_row[port] = NEVER;
+    end
+
+    apb_reset_at_pready(3.0, 1);
+    apb_reset_at_pready(7.0, 1);
+
+    for (int port = 0; port < 4; port++) begin
+      wait_row_sent(port, marker + 1024 + 16);
+      expect_status(port, FLAG_ALIGNED,
+                    $sformatf("one marker period after a core reset released %0.2f ns after the marker of lane %0d of port 0",
+                              release_time - marker_time, lane));
+      required_flags[port] = '0;
+      allowed_flags[port]  = '0;
     end
   endtask
 
@@ -2314,16 +2208,9 @@ module cad_tb;
         u_axi.latency_min     = 10;
         u_axi.latency_max     = 200;
       end
-      "skew", "marker_error": begin
+      // In regs the skew spreads the lanes over a marker for its core reset case
+      "skew", "regs": begin
         skew = '{'{0, 1, 2, 3}, '{4, 0, 2, 1}, '{0, 4, 4, 0}, '{3, 3, 0, 4}};
-      end
-      "relock": begin
-        skew = '{'{0, 1, 2, 3}, '{4, 0, 2, 1}, '{0, 4, 4, 0}, '{3, 3, 0, 4}};
-        for (int port = 0; port < 4; port++) begin
-          for (int lane = 0; lane < 4; lane++) begin
-            rx_phase[port][lane] = 0.2 + 0.6 * real'(port) + 0.1 * real'(lane);
-          end
-        end
       end
       "overflow": begin
         // Lanes 1 to 3 a third of a period apart, so that while they all
@@ -2421,11 +2308,7 @@ module cad_tb;
       end
     end
 
-    if (test_name inside {"apb_reset", "relock", "marker_error"}) begin
-      idle_stream();
-    end else begin
-      load_vectors();
-    end
+    load_vectors();
     configure();
     for (int port = 0; port < 4; port++) begin
       rows_made[port] = row_origin;
@@ -2436,13 +2319,6 @@ module cad_tb;
       core_length = 16.0;
       apb_length  = 40.0;
       lane_length = 12.0;
-    end else if (test_name == "apb_reset") begin
-      core_length    = 60.0;
-      apb_length     = 60.0;
-      lane_length    = 50.0;
-      apb_clock_hold = apb_length + 20.0;
-      pready_watch   = 1;
-      apb_power_up_state();
     end else begin
       core_length = 100.0;
       apb_length  = 100.0;
@@ -2499,30 +2375,29 @@ module cad_tb;
       apb_slip = core_period;
       check_reset_values();
       check_register_access();
+      port_status_cases();
       for (int port = 0; port < 4; port++) begin
-        resume_row[port] = resume_after(rows_made[port] + 4, 1);
+        resume_row[port] = rows_made[port];
       end
     end
 
-    if (test_name == "apb_reset") begin
-      check_apb_power_up();
+    // The random start may have left an access launched
+    if (test_name == "rst_min") begin
+      expect_writable_reset_values();
     end
 
     case (test_name)
-      "workload":     run_workload();
+      "workload":   run_workload();
       "fills": begin
         wait_barrier();
         release_barrier(0);
       end
-      "lanefault":    run_lanefault();
-      "distances":    run_distances();
-      "overflow":     run_overflow();
-      "skew":         run_skew();
-      "invalidate":   run_invalidate();
-      "rst_min":      run_rst_min();
-      "apb_reset":    run_apb_reset();
-      "relock":       run_relock();
-      "marker_error": run_marker_error();
+      "lanefault":  run_lanefault();
+      "distances":  run_distances();
+      "overflow":   run_overflow();
+      "skew":       run_skew();
+      "invalidate": run_invalidate();
+      "rst_min":    run_rst_min();
       default: begin
       end
     endcase

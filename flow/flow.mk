@@ -155,12 +155,13 @@ sources-top: $(TOP_DIR)/2_floorplan.odb
 # Placement to GDS, the same stages at both levels
 # ----------------------------------------------------------------------------
 # $(call back_end,LEVEL,DIR,SETUP,SDC,CLOCK_SCRIPT,EXTRA_VIEWS,CLOCK_LIBRARY,
-#        ECO_VIEWS,EARLY_ENV,ECO_SCRIPTS,FINAL_SCRIPTS)
+#        ECO_VIEWS,EARLY_ENV,ECO_SCRIPTS,FINAL_SCRIPTS,ROUTE_SCRIPT)
 # At the top, placement to the routed database read the partition's early
 # views (EARLY_ENV), and the ECO round reads its final ones (ECO_VIEWS).
 # A level with its own ECO_SCRIPTS runs the first of them, given the
 # OpenROAD command, in place of flow/lib/eco.tcl, and the rest are its inputs.
 # FINAL_SCRIPTS stand in the same way for flow/lib/vt_trim.tcl in 7_final.
+# ROUTE_SCRIPT stands in for flow/lib/global_route.tcl in 5_1_grt.
 define back_end
 $(2)/3_1_gpl.odb: $(2)/2_floorplan.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/3_1_gpl --log $(2)/logs/3_1_gpl.log \
@@ -188,9 +189,9 @@ $(2)/4_cts.odb: $(2)/4_1_cts.odb FORCE
 
 $(2)/5_1_grt.odb: $(2)/4_cts.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/5_1_grt --log $(2)/logs/5_1_grt.log \
-	  --inputs $$< $$(FLOW_LIB) flow/lib/global_route.tcl flow/lib/corners.tcl $(3) $(4) \
+	  --inputs $$< $$(FLOW_LIB) flow/lib/global_route.tcl flow/lib/corners.tcl $(3) $(4) $(12) \
 	  --outputs $$@ $$(STAGE_ENV) -- \
-	  env BLOCK=$(1) $(9) $$(RUN_OR) flow/lib/global_route.tcl
+	  env BLOCK=$(1) $(9) $$(RUN_OR) $(if $(12),$(12),flow/lib/global_route.tcl)
 
 $(2)/5_2_route.odb: $(2)/5_1_grt.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/5_2_route --log $(2)/logs/5_2_route.log \
@@ -238,7 +239,7 @@ $(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
 endef
 
 $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,,flow/lib/gates.tcl))
-$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT),flow/cad_top/eco.sh flow/cad_top/eco_mode.tcl,flow/cad_top/trim.sh flow/cad_top/flop_trim.tcl))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT),flow/cad_top/eco.sh flow/cad_top/eco_mode.tcl,flow/cad_top/trim.sh flow/cad_top/flop_trim.tcl,flow/cad_top/global_route.tcl))
 
 gpl-port: $(PORT_DIR)/3_1_gpl.odb
 place-port: $(PORT_DIR)/3_place.odb

@@ -2091,8 +2091,9 @@ module cad_tb;
   // reset across its marker. The other lanes of port 3 keep their markers and
   // overflow while lane 3 waits a period, and that overflow must not be
   // reported. A core reset released near a marker splits the lanes of every
-  // port in the same way. The APB reset cases run during the relock waits,
-  // which costs no time.
+  // port in the same way. Last, lane 1 of port 3 leaves its reset just
+  // before its marker, and the port must lock on that marker row. The APB
+  // reset cases run during the relock waits, which costs no time.
   task automatic port_status_cases();
     int  marker;
     int  lane;
@@ -2162,6 +2163,29 @@ module cad_tb;
       required_flags[port] = '0;
       allowed_flags[port]  = '0;
     end
+
+    // Lane reset released just before the marker
+    // The release falls half a lane period before the second edge ahead of
+    // the marker, so the marker is the first block that lane 1 takes while
+    // the earlier lanes of the port already hold theirs.
+    marker += 2048;
+    if (lane_row(3, 1) > marker - 8) begin
+      fail("the core reset case ran past the marker of the lane reset case");
+    end
+    wait_lane_row(3, 1, marker - 7);
+    #(rx_period[3] / 2.0);
+    lane_reset(3, 1, 5.0 * rx_period[3], 0);
+    resume_row[3] = NEVER;
+
+    // Status as the last marker of the row is taken at its pins
+    for (lane = 0; lane < 4; lane++) begin
+      wait_lane_row(3, lane, marker);
+    end
+    #(rx_period[3]);
+    expect_status(3, FLAG_ALIGN_LOSS | FLAG_ALIGNED,
+                  $sformatf("as the marker row completes, lane 1 released %0.2f ns before the edge that takes its marker",
+                            2.5 * rx_period[3]));
+    clear_status(3);
   endtask
 
   // ===========================================================================

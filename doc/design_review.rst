@@ -95,9 +95,9 @@ R17    high       One tree over the whole south region clocks the   The own sink
                   where the static drop reaches 6.06%.              gives each register-file clock pin its own leaf.
 R18    medium     With each bump fed at one point on one M9 rail,   Each bump is a 16 um pad over every M9 rail of    Sign-off's IR check on the routed top, fed
                   and M8 and M9 straps every 25 um, the routed top  its supply beneath it, fed every 2 um along the   at the points that ``make sources-top``
-                  of r27 drops 5.22% on VDD and 5.76% on VSS at SS  pad, and the M8 and M9 straps stand every 6.25    takes from the floorplan, which CI compares
+                  of r27 drops 5.22% on VDD and 5.76% on VSS at TT  pad, and the M8 and M9 straps stand every 6.25    takes from the floorplan, which CI compares
                   against the top's 2%, worst over the bank row.    um. A copy of r27's routed top drops 1.19% and    with the committed copy
-                                                                    1.24%.
+                                                                    1.24% at TT.
 R19    medium     The partition's timing views, written in          The final views hold both modes: scan_mode free   Sign-off's constraint, exception and slack
                   functional mode, time its lane chains only        and scan_clk a clock of its own, physically       checks of the top in both modes
                   against the lane clock pins, which the top holds  exclusive with the others. The top's functional
@@ -156,8 +156,8 @@ R16    With the constraints of this revision on the routed top of r18, the
        is -171.3 ps at SS at a lane capture register
 R17    On the routed top of r27 ``make own-clock-tree`` passes: ``core_clk``
        insertion 555.0 ps and skew 62.6 ps at SS, 399.3 and 55.8 ps at FF
-R18    On the routed top of r28 sign-off's IR check reads 0.98% on VDD
-       and 1.33% on VSS at SS, within the top's 2% (r27: 5.22% and 5.76%)
+R18    On the routed top of r32 sign-off's IR check reads 1.05% on VDD
+       and 1.35% on VSS at SS, within the top's 2%
 R19    Sign-off's constraint check of the top passes with nothing pending,
        and slack passes in both modes on the lane chains' pins (r31)
 =====  ======================================================================

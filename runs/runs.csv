@@ -73,5 +73,10 @@ r29,8453289,cad_top,make signoff,0.0031,0.0,0.0019,,0,,SIGNOFF OPEN (28 pass; op
 r30,0e27af0,cad_top,final stage in both modes (7_final),0.0031,0.0,0.0022,,0,,functional session 12 flops and 1 input buffer for hold plus 1 slew swap; shift session 14 swaps (12 APB flops and 2 buffers) for 14 ps of output hold; 17.2 min
 r30,0e27af0,cad_top,sign-off of 7_final,0.0031,0.0,0.0022,,0,,SIGNOFF OPEN (27 pass and record; open constrained and port_buffers on pending rows); every own script passes (flat hold shift FF +1.9 ps at apb_prdata[26]); scan shift of final netlists passes
 r31,f4317f6,cad_top,rebuild from the floorplan with final views of both modes,0.0045,0.0,0.0020,0,0,,same as r30 to 6_final; ECO round 607 cells (6 clock pin buffers with u_port0 and u_port3 scan_clk); ECO route 58.3 min; final stage 9 and 16 hold swaps; slew 0.344 ns at SS on net10778 left (SLVT swap undone)
-r31,f4317f6,cad_top,make signoff,0.0045,0.0,0.0020,,0,,cad_port SIGNOFF PASS (29); cad_top SIGNOFF FAIL (28 pass; electrical slew not yet pending, record exceptions 30 and 1572 excepted endpoints); constrained 19 of 19 with no pending row
+r31,f4317f6,cad_top,make signoff,0.0045,0.0,0.0020,,0,,"cad_port SIGNOFF PASS (29); cad_top SIGNOFF FAIL (28 pass; electrical slew not yet pending, record exceptions 30 and 1572 excepted endpoints); constrained 19 of 19 with no pending row"
 r31,e7827ac,cad_top,sign-off --record,0.0045,0.0,0.0020,,0,,SIGNOFF OPEN (28 pass; open electrical: slew and port_buffers); own scripts pass (flat hold shift FF +5.0 ps; core_clk 570.5/65.3 ps SS); scan shift of final netlists passes
+r32,663bba4,both,RTL repairs,,,,,,,APB side cleared asynchronously; OVERFLOW only while aligned; BLOCK_ERROR from every popped row; regs and rst_min fail on the RTL of d55c4a6 and pass after; top mutant 6 killed by regs (21f9bb5)
+r32,ab22112,cad_port,rebuild from synthesis without the tree builder's rule,0.0097,0.0,0.0021,0,0,,36673 cells (33336 logic); grt +3.0/+3.7 ps; detailed route 19.9 min; ECO 624 cells -6.1 to +21.9 ps; reroute 18.3 min; no trim swap
+r32,ebfe766,cad_port,make signoff-port --record,0.0097,0.0,0.0021,,0,,SIGNOFF PASS (28); IR at SS 0.57% VDD 0.54% VSS; 25.6 mW at SS
+r32,ebfe766,cad_top,rebuild from synthesis,-0.1233,-0.4051,0.0026,0,0,,global route 34 overflow iterations (23.5 min) and DPL-0036 on 3 repeaters above u_port2 until the wider legalizer search; ECO round -187.9 to +20.8 ps (788 cells); reroute 46.4 min; final -123.3 ps at u_port3/reg_write; 31 slew violations left
+r32,21f9bb5,cad_top,sign-off --record,-0.1233,-0.4051,-0.0954,,0,,SIGNOFF FAIL (25 pass; failed slack lvs exceptions; open electrical); IR at SS 1.05% VDD 1.35% VSS; 218.9 mW; own scripts fail flat setup (-420.0 ps) core_clk skew SS (108.6 ps) and the shift exception proof; scan shift of final netlists passes

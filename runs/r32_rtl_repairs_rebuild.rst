@@ -176,8 +176,9 @@ Unchecked
   slew, the short into ``u_port2``) need one on the routed database, as a
   scripted stage, and the two exceptions a rebuild of the top from its
   floorplan.
-* The short of ``net11474`` was not traced to its wire, and the cause of
-  the difference between sign-off's and the flow's shift output
+* The short of ``net11474`` (``reg_addr[4]`` to ports 1 to 3) was read
+  only as far as one wire point on M5, 26 nm inside ``u_port2``'s south
+  edge at x = 331.8 um, and the cause of the difference between sign-off's and the flow's shift output
   references was not found.
 * The top's ``core_clk`` skew at SS was not traced between the levels.
 * ``make handoff`` was not run on this layout.

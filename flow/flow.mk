@@ -155,13 +155,15 @@ sources-top: $(TOP_DIR)/2_floorplan.odb
 # Placement to GDS, the same stages at both levels
 # ----------------------------------------------------------------------------
 # $(call back_end,LEVEL,DIR,SETUP,SDC,CLOCK_SCRIPT,EXTRA_VIEWS,CLOCK_LIBRARY,
-#        ECO_VIEWS,EARLY_ENV,ECO_SCRIPTS,FINAL_SCRIPTS,ROUTE_SCRIPT)
+#        ECO_VIEWS,EARLY_ENV,ECO_SCRIPTS,FINAL_SCRIPTS,ROUTE_SCRIPT,POST_ROUTE)
 # At the top, placement to the routed database read the partition's early
 # views (EARLY_ENV), and the ECO round reads its final ones (ECO_VIEWS).
 # A level with its own ECO_SCRIPTS runs the first of them, given the
 # OpenROAD command, in place of flow/lib/eco.tcl, and the rest are its inputs.
 # FINAL_SCRIPTS stand in the same way for flow/lib/vt_trim.tcl in 7_final.
 # ROUTE_SCRIPT stands in for flow/lib/global_route.tcl in 5_1_grt.
+# A level with a POST_ROUTE stage (the top's 7_3_eco, below) gives its name
+# as the thirteenth argument, and 7_final starts from it.
 define back_end
 $(2)/3_1_gpl.odb: $(2)/2_floorplan.odb FORCE
 	@$$(STAGE) --stamp $(2)/stamps/3_1_gpl --log $(2)/logs/3_1_gpl.log \
@@ -224,12 +226,12 @@ $(2)/7_2_route.odb: $(2)/7_1_eco.odb FORCE
 	  --outputs $$@ $(2)/7_2_route.def $(2)/7_2_route.v $(2)/7_2_route.spef $$(STAGE_ENV) -- \
 	  env BLOCK=$(1) $$(RUN_OR) flow/lib/eco_route.tcl
 
-$(2)/7_final.odb: $(2)/7_2_route.odb $(8) FORCE
+$(2)/7_final.odb: $(2)/$(or $(13),7_2_route).odb $(8) FORCE
 	@$$(STAGE) --stamp $(2)/stamps/7_final --log $(2)/logs/7_final.log \
-	  --inputs $$< $(2)/7_2_route.spef $$(FLOW_LIB) flow/lib/vt_trim.tcl flow/lib/budgets.tcl \
+	  --inputs $$< $(2)/$(or $(13),7_2_route).spef $$(FLOW_LIB) flow/lib/vt_trim.tcl flow/lib/budgets.tcl \
 	    flow/lib/corners.tcl flow/lib/outputs.tcl $(3) $(4) $(8) $(11) \
 	  --outputs $$@ $(2)/7_final.def $(2)/7_final.v $(2)/7_final.spef $$(STAGE_ENV) -- \
-	  env BLOCK=$(1) $(if $(11),$(firstword $(11)) $$(RUN_OR),$$(RUN_OR) flow/lib/vt_trim.tcl)
+	  env BLOCK=$(1) $(if $(13),TRIM_SOURCE=$(13)) $(if $(11),$(firstword $(11)) $$(RUN_OR),$$(RUN_OR) flow/lib/vt_trim.tcl)
 
 $(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
 	@$$(STAGE) --stamp $(2)/stamps/7_gds --log $(2)/logs/7_gds.log \
@@ -239,7 +241,16 @@ $(2)/7_final.gds: $(2)/7_final.odb $(6) FORCE
 endef
 
 $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_port/clock.tcl,,flow/lib/gates.tcl))
-$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT),flow/cad_top/eco.sh flow/cad_top/eco_mode.tcl,flow/cad_top/trim.sh flow/cad_top/flop_trim.tcl,flow/cad_top/global_route.tcl))
+$(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT),flow/cad_top/eco.sh flow/cad_top/eco_mode.tcl,flow/cad_top/trim.sh flow/cad_top/flop_trim.tcl,flow/cad_top/global_route.tcl,7_3_eco))
+
+# The top's last repair round, on the routed database after the full
+# reroute: only the nets that it changes are routed again (post_route.tcl).
+$(TOP_DIR)/7_3_eco.odb: $(TOP_DIR)/7_2_route.odb $(PORT_LIBS) FORCE
+	@$(STAGE) --stamp $(TOP_DIR)/stamps/7_3_eco --log $(TOP_DIR)/logs/7_3_eco.log \
+	  --inputs $< $(TOP_DIR)/7_2_route.spef $(FLOW_LIB) flow/cad_top/post_route.tcl flow/lib/budgets.tcl \
+	    flow/lib/corners.tcl flow/lib/outputs.tcl $(TOP_SETUP) $(TOP_SDC) $(PORT_LIBS) \
+	  --outputs $@ $(TOP_DIR)/7_3_eco.def $(TOP_DIR)/7_3_eco.v $(TOP_DIR)/7_3_eco.spef $(STAGE_ENV) -- \
+	  env BLOCK=cad_top $(RUN_OR) flow/cad_top/post_route.tcl
 
 gpl-port: $(PORT_DIR)/3_1_gpl.odb
 place-port: $(PORT_DIR)/3_place.odb

@@ -67,25 +67,20 @@ set_output_delay {*}$shift_outside -min    0 $shift_outputs
 # In shift every SDFH samples SI, so the functional D input of each capture
 # flop of the handshake carries nothing. The APB and core flops take scan_clk
 # through different root muxes and trees, whose insertion delays differ by
-# several hundred ps, so the hold check on these D pins is removed in both
-# directions. Setup keeps the whole scan period. make own-scan-exceptions
-# proves that every pin below is the D pin of an SDFH whose SE is scan_en.
+# several hundred ps, so the hold check on these D pins is removed. Setup
+# keeps the whole scan period. The handshake's captures on the APB side (the
+# acknowledge synchronizer and the answer registers) clear asynchronously
+# and take D through a scan mux that scan_en turns to the scan input, so no
+# functional path reaches them in shift and they need no exception. make
+# own-scan-exceptions proves that every pin below is the D pin of an SDFH
+# whose SE is scan_en.
 set request_sync [get_pins u_regs.u_req_sync.stage1_q*/D]
 set_false_path -hold -from [get_cells u_regs.req_q*] -to $request_sync
-
-set acknowledge_sync [get_pins u_regs.u_ack_sync.stage1_q*/D]
-# Acknowledge into the APB side, as above
-set_false_path -hold -from [get_cells u_regs.ack_q*] -to $acknowledge_sync
 
 set held_access [get_cells {u_regs.hold_addr* u_regs.hold_write* u_regs.hold_wdata*}]
 set access_capture [get_pins {u_regs.access_addr*/D u_regs.access_write*/D u_regs.access_wdata*/D}]
 # Held access into the core side, as above
 set_false_path -hold -from $held_access -to $access_capture
-
-set held_answer [get_cells {u_regs.answer_rdata* u_regs.answer_error*}]
-set answer_capture [get_pins {u_regs.apb_prdata*/D u_regs.apb_pslverr*/D}]
-# Held answer into the APB side, as above
-set_false_path -hold -from $held_answer -to $answer_capture
 
 # ----------------------------------------------------------------------------
 # AXI read data

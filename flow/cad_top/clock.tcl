@@ -442,6 +442,53 @@ detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# APB tree latency
+# ----------------------------------------------------------------------------
+# In shift both root muxes select scan_clk, and sign-off counts the shift
+# port budgets from the mean scan_clk arrival of the top's registers, nearly
+# all on the core_clk tree. The APB tree, a hundred flops near its mux, took
+# scan_clk at 163 ps at FF against 336 ps at the reference register, and
+# apb_prdata and scan_out[35] missed output hold in shift by up to 95.4 ps
+# (run r32). Delay buffers between the APB root mux and its tree bring the
+# APB flops' mean to that of the top's own core flops. In the functional
+# mode the APB domain's port budgets count from its own mean, and its
+# crossings are bounded without clock latency, so the delay changes no
+# functional check.
+set apb_root [$apb_net getFirstOutput]
+if {$apb_root eq "NULL"} {
+    error "no driver on [$apb_net getName]"
+}
+lassign [[$apb_root getInst] getLocation] apb_x apb_y
+set apb_flops [flops_below $apb_net]
+set own_mean [lindex [arrival_spread $flop_pins] 2]
+set apb_delays 0
+while {1} {
+    set apb_mean [lindex [arrival_spread $apb_flops] 2]
+    if {$own_mean - $apb_mean <= $step / 2} break
+    if {$apb_delays >= $apb_delay_buffers_max} {
+        error [format "the APB flops' mean clock arrival is %.1f ps, %.1f ps before the own flops' after %d delay buffers" \
+            $apb_mean [expr {$own_mean - $apb_mean}] $apb_delays]
+    }
+    set loads {}
+    foreach iterm [$apb_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    incr apb_delays
+    set delayed [add_clock_buffer apb_clk_root_delay_$apb_delays $delay_buffer $apb_x $apb_y $apb_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    estimate_parasitics -placement
+}
+flow_figure apb_root_delay_buffers $apb_delays
+flow_figure apb_against_own_mean_ps [format "%.1f against %.1f" $apb_mean $own_mean]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ----------------------------------------------------------------------------
 # The chains are stitched after global placement, before the tree, along a

@@ -58,6 +58,8 @@ set free_bin           15.0
 set free_buffer        BUFx8_ASAP7_75t_SL
 set delay_buffer       BUFx4_ASAP7_75t_SL
 set delay_buffers_max  12
+# Delay buffers at most between the APB root mux and its tree (clock.tcl).
+set apb_delay_buffers_max 40
 set branch_gap_min     10.0
 set branch_share       0.9
 set early_flop_margin  20.0

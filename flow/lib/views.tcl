@@ -39,3 +39,25 @@ if {$source eq "7_final"} {
 
 file mkdir $folder
 write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+
+# The model carries no slew limit on its inputs, and its setup and hold
+# constraints are scalars, so the level above could drive a partition pin
+# at any slew: the routed top of run r32 drove u_port3/reg_write at 2.07 ns
+# at SS through 520 um of wire from one buffer, and neither the top's
+# repair nor sign-off's slew check saw it. Every input of the partition
+# drives a standard cell, whose Liberty limit is 320 ps on every input pin
+# at every corner, and each input of the view takes that limit.
+set input_max_transition 320
+set path $folder/${design}_$corner.lib
+set channel [open $path]
+set text [read $channel]
+close $channel
+set limited [regsub -all {(\n( *)direction : input;)} $text \
+    "\\1\n\\2max_transition : $input_max_transition;" text]
+if {$limited == 0} {
+    error "no input pin in $path"
+}
+set channel [open $path w]
+puts -nonewline $channel $text
+close $channel
+flow_figure view_inputs_limited_$corner $limited

@@ -16,7 +16,9 @@ source flow/lib/corners.tcl
 source flow/lib/outputs.tcl
 source flow/lib/budgets.tcl
 
-load_routed_corners 7_2_route
+# A level with a repair round after the full reroute names its stage in
+# TRIM_SOURCE (the top's 7_3_eco).
+load_routed_corners [expr {[info exists ::env(TRIM_SOURCE)] ? $::env(TRIM_SOURCE) : "7_2_route"}]
 report_setup_figures before_trim
 
 # Slack that a swap must leave, at sign-off's corners (SS for setup, FF for

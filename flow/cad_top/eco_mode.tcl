@@ -70,6 +70,38 @@ foreach net [$block getNets] {
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
+
+# The first round mends a slow register clock pin with a buffer between the
+# leaf net and the slow pins (eco.tcl), which clocks those flops one stage
+# after the rest of their leaf. Read across the hierarchy on the routed top
+# of run r32, the 33 flops behind four such buffers were the latest
+# core_clk sinks, up to 591.1 ps at SS where the latest other sink took
+# 562.7 ps, and they made the skew 108.6 ps against its 100 ps target. In
+# the shift session, which runs first, each such buffer on flops is moved up
+# onto the net that feeds its leaf buffer, where it stands beside that
+# buffer as a clone and takes its slow pins at the leaf's own stage. The
+# buffers on memory clock pins, and any whose leaf is not a plain buffer,
+# stay where the round put them.
+if {$mode eq "shift"} {
+    set moved_up 0
+    foreach inst [$block getInsts] {
+        if {![string match eco_clock_buffer* [$inst getName]]} continue
+        set on_flops 1
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                set on_flops 0
+            }
+        }
+        set leaf [[[$inst findITerm A] getNet] getFirstOutput]
+        if {!$on_flops || $leaf eq "NULL" ||
+            ![string match BUF* [[[$leaf getInst] getMaster] getName]]} continue
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect [[[$leaf getInst] findITerm A] getNet]
+        incr moved_up
+    }
+    flow_figure eco_clock_buffers_moved_up $moved_up
+}
 # In functional mode setup is repaired first, at the first round's margin,
 # in case the shift session's delay cells took any of it.
 if {$mode eq "func"} {

@@ -7,13 +7,73 @@
 # round had read +20.8 ps, and 26 pins over the slew limit at FF. This round
 # reads the rerouted database with its own extraction, repairs slew,
 # capacitance, setup and hold once more, and routes again only the nets
-# whose pins it changed; every other wire stays as it is. 7_final's
-# threshold trim then takes up what is left without a new wire.
+# that it changed; every other wire stays as it is. 7_final's threshold
+# trim then takes up what is left without a new wire.
+#
+# Run: env BLOCK=cad_top flow/cad_top/post_route.sh OPENROAD_COMMAND...
+# The first session repairs and writes 7_3_eco_repaired.odb, then routes in
+# place. Routed in place, the detailed router can stop on a pin without an
+# access point on a cell that the repair did not touch (DRT-1231: on run
+# r32's routed top, the scan enable pin of u_ret_xbar.ret_data[383] in the
+# third pass), as it did in the partition's ECO route of runs r19 and r21.
+# A second session then reads the repaired database, takes away every
+# signal wire and routes all nets on their guides (POST_ROUTE_FULL=1), as
+# eco_route.tcl does; that route has not met the error in any run.
 
 source flow/lib/stage.tcl
 source flow/lib/corners.tcl
 source flow/lib/budgets.tcl
 source flow/lib/outputs.tcl
+
+# Detailed route, fill, supplies and the stage's outputs, with its figures
+# on the new extraction.
+proc post_route_detail_and_write {} {
+    global out reports fill_cells full_route
+    set drc $reports/7_3_eco_drc.rpt
+    detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+    flow_figure post_route_router_violations [set markers [detailed_route_num_drvs]]
+    if {$markers} {
+        write_db $out/7_3_eco_failed.odb
+        error "the post-route repair's route left $markers violations, listed in $drc"
+    }
+    foreach step [list [list filler_placement $fill_cells] global_connect check_supplies {write_outputs 7_3_eco}] {
+        {*}$step
+    }
+    if {!$full_route} {
+        foreach corner {SS FF} {
+            read_spef -corner $corner $out/7_3_eco.spef
+        }
+        report_setup_figures after_post_route
+    }
+}
+
+set full_route [expr {[info exists ::env(POST_ROUTE_FULL)] && $::env(POST_ROUTE_FULL)}]
+if {$full_route} {
+    read_views_corners {SS FF}
+    read_db $out/7_3_eco_repaired.odb
+    barred_cells
+    set block [ord::get_db_block]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set unguided {}
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+            [llength [$net getGuides]] == 0} {
+            lappend unguided [$net getName]
+        }
+    }
+    if {[llength $unguided] > 0} {
+        error "[llength $unguided] nets have no global route guides, first [lindex $unguided 0]"
+    }
+    flow_figure post_route_full_nets_rerouted $unrouted
+    post_route_detail_and_write
+    return
+}
 
 load_routed_corners 7_2_route
 report_setup_figures before_post_route
@@ -45,10 +105,12 @@ lassign [layout_state $block] cells_before nets_before
 # Every placed cell is locked, so that legalization moves only the cells
 # that the repair adds or resizes.
 remove_fillers
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
+set locked [lmap inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set inst
+}]
+foreach inst $locked {
+    $inst setPlacementStatus LOCKED
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
@@ -75,6 +137,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+# Cells that the repair removed are gone from the block.
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -105,31 +168,13 @@ dict for {name pins} $nets_after {
         dict set touched $name 1
     }
 }
-set unrouted 0
-foreach name [dict keys $touched] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr unrouted
+set wires [lmap name [dict keys $touched] {[$block findNet $name] getWire}]
+foreach wire [lsearch -all -inline -not -exact $wires NULL] {
+    odb::dbWire_destroy $wire
 }
 flow_figure post_route_changed_cells $changed_cells
-flow_figure post_route_nets_rerouted $unrouted
+flow_figure post_route_nets_rerouted [dict size $touched]
 global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestion.rpt
 
-detailed_route -output_drc $reports/7_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set markers [detailed_route_num_drvs]
-flow_figure post_route_router_violations $markers
-if {$markers > 0} {
-    write_db $out/7_3_eco_failed.odb
-    error "the post-route repair's route left $markers violations, listed in $reports/7_3_eco_drc.rpt"
-}
-filler_placement $fill_cells
-global_connect
-check_supplies
-
-write_outputs 7_3_eco
-foreach corner {SS FF} {
-    read_spef -corner $corner $out/7_3_eco.spef
-}
-report_setup_figures after_post_route
+write_db $out/7_3_eco_repaired.odb
+post_route_detail_and_write

@@ -27,14 +27,17 @@ source flow/lib/outputs.tcl
 
 # Detailed route, fill, supplies and the stage's outputs, with its figures
 # on the new extraction.
-proc post_route_detail_and_write {} {
+# A round that changed nothing writes the database without a route.
+proc post_route_detail_and_write {{route 1}} {
     global out reports fill_cells full_route
     set drc $reports/7_3_eco_drc.rpt
-    detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
-    flow_figure post_route_router_violations [set markers [detailed_route_num_drvs]]
-    if {$markers} {
-        write_db $out/7_3_eco_failed.odb
-        error "the post-route repair's route left $markers violations, listed in $drc"
+    if {$route} {
+        detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+        flow_figure post_route_router_violations [set markers [detailed_route_num_drvs]]
+        if {$markers} {
+            write_db $out/7_3_eco_failed.odb
+            error "the post-route repair's route left $markers violations, listed in $drc"
+        }
     }
     foreach step [list [list filler_placement $fill_cells] global_connect check_supplies {write_outputs 7_3_eco}] {
         {*}$step
@@ -176,5 +179,9 @@ flow_figure post_route_changed_cells $changed_cells
 flow_figure post_route_nets_rerouted [dict size $touched]
 global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestion.rpt
 
+if {$changed_cells == 0 && [dict size $touched] == 0} {
+    post_route_detail_and_write 0
+    return
+}
 write_db $out/7_3_eco_repaired.odb
 post_route_detail_and_write

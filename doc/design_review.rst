@@ -75,16 +75,17 @@ R15    high       A lane reset falls while the core runs. With an   Assertion an
                   logic sees it at any time. With two flops it      buffer is held two core cycles before deskew so
                   races the pointer and a stale block passes.       that the reset can discard it. The same holds
                                                                     for ``apb_rst_n`` into the core side.
-R16    medium     In shift the APB flops take ``scan_clk`` about    The scan clock is not balanced across domains.    ``make own-scan-exceptions`` (``scan_in``
-                  220 ps after the pin and the core flops 605 ps    In shift every SDFH samples SI, so a functional   reaches only SI pins and scan legs,
-                  or more, so the held APB write data misses hold   crossing ends at an unused D pin. Its hold        ``scan_out`` comes from a flop, every SE and
-                  into the core's access register by 403.7 ps at    check is removed in shift for exactly those       scan mux select is ``scan_en``, and every
-                  SS. Read flat, the lane flops miss hold into the  pins, at the top (APB and core) and in the flat   shift exception ends at an SDFH D pin), and
-                  core synchronizers by 207 ps. In functional       read (lanes and core), and setup stays. In        the top's sign-off timing in both modes
+R16    medium     In shift the APB flops take ``scan_clk`` about    Only the APB tree is balanced to the core's       ``make own-scan-exceptions`` (``scan_in``
+                  220 ps after the pin and the core flops 605 ps    (below). In shift every SDFH samples SI, so a     reaches only SI pins and scan legs,
+                  or more, so the held APB write data misses hold   functional crossing ends at an unused D pin.      ``scan_out`` comes from a flop, every SE and
+                  into the core's access register by 403.7 ps at    Its hold check is removed in shift for exactly    scan mux select is ``scan_en``, and every
+                  SS. Read flat, the lane flops miss hold into the  those pins, at the top (APB and core) and in the  shift exception ends at an SDFH D pin), and
+                  core synchronizers by 207 ps. In functional       flat read (lanes and core), and setup stays. In   the top's sign-off timing in both modes
                   mode, budgets that no interface needs put setup   functional mode setup to and from the scan pins
-                  at -190.2 ps on 11 ``scan_out`` and -86.4 ps on   is not checked. ``scan_out[35]`` is a real
-                  2 ``scan_in`` pins. ``scan_out[35]`` misses its   shift path and needs delay in the layout.
-                  shift hold by 170 ps.
+                  at -190.2 ps on 11 ``scan_out`` and -86.4 ps on   is not checked. ``scan_out[35]`` and the APB
+                  2 ``scan_in`` pins. ``scan_out[35]`` misses its   outputs are real shift paths: delay buffers at
+                  shift hold by 170 ps.                             the APB tree's root bring its flops' mean clock
+                                                                    arrival to that of the top's core flops.
 R17    high       One tree over the whole south region clocks the   The own sinks are split by x into four regions,   Tree-stage figures of the top, and
                   top's own flops at 605 to 729 ps at SS, deeper    each with a root beside the partition leaf of     ``make own-clock-tree`` on the routed top
                   than the partitions, which are then delayed to    its H-tree branch. Gated branches and 15 um bins  at SS and FF

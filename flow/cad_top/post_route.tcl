@@ -75,113 +75,112 @@ if {$full_route} {
     }
     flow_figure post_route_full_nets_rerouted $unrouted
     post_route_detail_and_write
-    return
-}
+} else {
+    load_routed_corners 7_2_route
+    report_setup_figures before_post_route
 
-load_routed_corners 7_2_route
-report_setup_figures before_post_route
+    set block [ord::get_db_block]
 
-set block [ord::get_db_block]
+    # Each cell's master, place and orientation, and each signal net's pins.
+    proc layout_state {block} {
+        set cells [dict create]
+        foreach inst [$block getInsts] {
+            dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        set nets [dict create]
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            set pins [lmap iterm [$net getITerms] {
+                string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+            }]
+            lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+            dict set nets [$net getName] [lsort $pins]
+        }
+        return [list $cells $nets]
+    }
+    lassign [layout_state $block] cells_before nets_before
 
-# Each cell's master, place and orientation, and each signal net's pins.
-proc layout_state {block} {
-    set cells [dict create]
+    # ----------------------------------------------------------------------------
+    # Repair
+    # ----------------------------------------------------------------------------
+    # Every placed cell is locked, so that legalization moves only the cells
+    # that the repair adds or resizes.
+    remove_fillers
+    set locked [lmap inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set inst
+    }]
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    global_route -start_incremental
+
+    # A new net is timed on its placement estimate, every other one on its
+    # extraction. The estimate knows no detour, so slew and capacitance keep
+    # a margin of 10%, and setup one of 10 ps; hold keeps the level's routed
+    # margin.
+    estimate_parasitics -placement
+    foreach corner {SS FF} {
+        read_spef -corner $corner $out/7_2_route.spef
+    }
+    set post_slew_margin  10
+    set post_setup_margin 10.0
+    repair_design -slew_margin $post_slew_margin -cap_margin $post_slew_margin
+    repair_timing -setup -setup_margin $post_setup_margin
+    repair_timing -hold -hold_margin $routed_hold_margin
+
     foreach inst [$block getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set nets [dict create]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set pins [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-        }]
-        lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $cells $nets]
-}
-lassign [layout_state $block] cells_before nets_before
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# Every placed cell is locked, so that legalization moves only the cells
-# that the repair adds or resizes.
-remove_fillers
-set locked [lmap inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    set inst
-}]
-foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
-
-# A new net is timed on its placement estimate, every other one on its
-# extraction. The estimate knows no detour, so slew and capacitance keep
-# a margin of 10%, and setup one of 10 ps; hold keeps the level's routed
-# margin.
-estimate_parasitics -placement
-foreach corner {SS FF} {
-    read_spef -corner $corner $out/7_2_route.spef
-}
-set post_slew_margin  10
-set post_setup_margin 10.0
-repair_design -slew_margin $post_slew_margin -cap_margin $post_slew_margin
-repair_timing -setup -setup_margin $post_setup_margin
-repair_timing -hold -hold_margin $routed_hold_margin
-
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" &&
-        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-detailed_placement
-# Cells that the repair removed are gone from the block.
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# ----------------------------------------------------------------------------
-# Routing of the changed nets
-# ----------------------------------------------------------------------------
-# A net whose pins changed, or that reaches a cell that the repair added,
-# resized or moved, loses its wire, and the incremental global route gives
-# it new guides.
-lassign [layout_state $block] cells_after nets_after
-set changed_cells 0
-set touched [dict create]
-dict for {name state} $cells_after {
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-    incr changed_cells
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [dict exists $nets_after [$net getName]]} {
-            dict set touched [$net getName] 1
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED" &&
+            [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            $inst setPlacementStatus PLACED
         }
     }
-}
-dict for {name pins} $nets_after {
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-        dict set touched $name 1
+    detailed_placement
+    # Cells that the repair removed are gone from the block.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # ----------------------------------------------------------------------------
+    # Routing of the changed nets
+    # ----------------------------------------------------------------------------
+    # A net whose pins changed, or that reaches a cell that the repair added,
+    # resized or moved, loses its wire, and the incremental global route gives
+    # it new guides.
+    lassign [layout_state $block] cells_after nets_after
+    set changed_cells 0
+    set touched [dict create]
+    dict for {name state} $cells_after {
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+        incr changed_cells
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $nets_after [$net getName]]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name pins} $nets_after {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    set wires [lmap name [dict keys $touched] {[$block findNet $name] getWire}]
+    foreach wire [lsearch -all -inline -not -exact $wires NULL] {
+        odb::dbWire_destroy $wire
+    }
+    flow_figure post_route_changed_cells $changed_cells
+    flow_figure post_route_nets_rerouted [dict size $touched]
+    global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestion.rpt
+
+    if {$changed_cells == 0 && [dict size $touched] == 0} {
+        post_route_detail_and_write 0
+    } else {
+        write_db $out/7_3_eco_repaired.odb
+        post_route_detail_and_write
     }
 }
-set wires [lmap name [dict keys $touched] {[$block findNet $name] getWire}]
-foreach wire [lsearch -all -inline -not -exact $wires NULL] {
-    odb::dbWire_destroy $wire
-}
-flow_figure post_route_changed_cells $changed_cells
-flow_figure post_route_nets_rerouted [dict size $touched]
-global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestion.rpt
-
-if {$changed_cells == 0 && [dict size $touched] == 0} {
-    post_route_detail_and_write 0
-    return
-}
-write_db $out/7_3_eco_repaired.odb
-post_route_detail_and_write

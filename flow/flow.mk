@@ -244,8 +244,9 @@ $(eval $(call back_end,cad_port,$(PORT_DIR),$(PORT_SETUP),$(PORT_SDC),flow/cad_p
 $(eval $(call back_end,cad_top,$(TOP_DIR),$(TOP_SETUP),$(TOP_SDC) $(EARLY_VIEWS),flow/cad_top/clock.tcl,$(PORT_DIR)/cad_port.lef $(PORT_DIR)/7_final.gds,flow/lib/gates.tcl,$(PORT_LIBS),BLOCK_VIEWS=$(EARLY_ROOT),flow/cad_top/eco.sh flow/cad_top/eco_mode.tcl,flow/cad_top/trim.sh flow/cad_top/flop_trim.tcl,flow/cad_top/global_route.tcl,7_3_eco))
 
 # The top's last repair round, on the routed database after the full
-# reroute: only the nets that it changes are routed again, or every net on
-# its guides if the route in place stops (post_route.sh).
+# reroute: only the nets that it changes are routed again, with the nets
+# of any pin that the router finds without an access point, or every net
+# on its guides if the route in place still stops (post_route.sh).
 $(TOP_DIR)/7_3_eco.odb: $(TOP_DIR)/7_2_route.odb $(PORT_LIBS) FORCE
 	@$(STAGE) --stamp $(TOP_DIR)/stamps/7_3_eco --log $(TOP_DIR)/logs/7_3_eco.log \
 	  --inputs $< $(TOP_DIR)/7_2_route.spef $(FLOW_LIB) flow/cad_top/post_route.sh flow/cad_top/post_route.tcl flow/lib/budgets.tcl \

@@ -16,9 +16,15 @@
 # access point on a cell that the repair did not touch (DRT-1231: on run
 # r32's routed top, the scan enable pin of u_ret_xbar.ret_data[383] in the
 # third pass), as it did in the partition's ECO route of runs r19 and r21.
-# A second session then reads the repaired database, takes away every
-# signal wire and routes all nets on their guides (POST_ROUTE_FULL=1), as
-# eco_route.tcl does; that route has not met the error in any run.
+# A further session then reads the repaired database, takes away the wires
+# of the nets on the pins that the router named as well, and routes in
+# place again (POST_ROUTE_PINS, up to two such sessions). On a copy of the
+# partition's routed database, a route in place with three nets taken up
+# stopped so on the scan enable pin of u_lane3.read_data_q[37], and routed
+# to no violation in 8 minutes with that pin's net taken up as well. If
+# the route in place still stops, a last session takes away every signal wire and routes all nets on
+# their guides (POST_ROUTE_FULL=1), as eco_route.tcl does; that route has
+# not met the error in any run.
 
 source flow/lib/stage.tcl
 source flow/lib/corners.tcl
@@ -29,7 +35,7 @@ source flow/lib/outputs.tcl
 # on the new extraction.
 # A round that changed nothing writes the database without a route.
 proc post_route_detail_and_write {{route 1}} {
-    global out reports fill_cells full_route
+    global out reports fill_cells report_after
     set drc $reports/7_3_eco_drc.rpt
     if {$route} {
         detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
@@ -42,7 +48,7 @@ proc post_route_detail_and_write {{route 1}} {
     foreach step [list [list filler_placement $fill_cells] global_connect check_supplies {write_outputs 7_3_eco}] {
         {*}$step
     }
-    if {!$full_route} {
+    if {$report_after} {
         foreach corner {SS FF} {
             read_spef -corner $corner $out/7_3_eco.spef
         }
@@ -51,29 +57,63 @@ proc post_route_detail_and_write {{route 1}} {
 }
 
 set full_route [expr {[info exists ::env(POST_ROUTE_FULL)] && $::env(POST_ROUTE_FULL)}]
-if {$full_route} {
+set retry_pins [expr {[info exists ::env(POST_ROUTE_PINS)] ? $::env(POST_ROUTE_PINS) : ""}]
+# Only the first session has the constraints loaded to report its figures;
+# the later ones are timed by 7_final.
+set report_after [expr {!$full_route && $retry_pins eq ""}]
+if {$full_route || $retry_pins ne ""} {
     read_views_corners {SS FF}
     read_db $out/7_3_eco_repaired.odb
     barred_cells
     set block [ord::get_db_block]
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set unguided {}
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr unrouted
+    if {$full_route} {
+        set unguided {}
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr unrouted
+            }
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
+                [llength [$net getGuides]] == 0} {
+                lappend unguided [$net getName]
+            }
         }
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 &&
-            [llength [$net getGuides]] == 0} {
-            lappend unguided [$net getName]
+        if {[llength $unguided] > 0} {
+            error "[llength $unguided] nets have no global route guides, first [lindex $unguided 0]"
         }
+        flow_figure post_route_full_nets_rerouted $unrouted
+    } else {
+        # The nets on the pins that the router named lose their wires too.
+        set retry_nets [dict create]
+        # The names are read as the router printed them, with or without
+        # the escapes of their brackets.
+        foreach pin [regexp -all -inline {\S+} $retry_pins] {
+            set cut [string last / $pin]
+            set bare [string map {\\ {}} [string range $pin 0 [expr {$cut - 1}]]]
+            set inst NULL
+            foreach inst_name [list $bare [string map {\[ \\[ \] \\]} $bare]] {
+                if {[set inst [$block findInst $inst_name]] ne "NULL"} break
+            }
+            if {$cut < 1 || $inst eq "NULL"} {
+                error "the router's pin $pin names no instance of the block"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "the router's pin $pin is on no net"
+            }
+            dict set retry_nets [[$iterm getNet] getName] 1
+        }
+        foreach name [dict keys $retry_nets] {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        flow_figure post_route_retry_nets [dict size $retry_nets]
     }
-    if {[llength $unguided] > 0} {
-        error "[llength $unguided] nets have no global route guides, first [lindex $unguided 0]"
-    }
-    flow_figure post_route_full_nets_rerouted $unrouted
     post_route_detail_and_write
 } else {
     load_routed_corners 7_2_route

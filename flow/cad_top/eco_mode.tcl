@@ -31,45 +31,10 @@ set eco_mode_hold_margin 8.0
 # ----------------------------------------------------------------------------
 # Database and timing
 # ----------------------------------------------------------------------------
-# Nets that the first round made have no extraction and take the placement
-# estimate; every other net takes its extraction from 6_final, read before
-# the constraints as load_routed_corners does (budgets.tcl).
 read_views_corners {SS FF}
 read_db $out/7_1_eco.odb
 barred_cells
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
-foreach corner {SS FF} {
-    read_spef -corner $corner $out/6_final.spef
-}
-set ::clock_tree_built 1
-read_checked_sdc [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
-set_propagated_clock [all_clocks]
-flow_figure hold_reference_input_delays_$mode [hold_reference_delays FF]
-report_setup_figures eco_${mode}_before
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-# The cells in place are locked while the new and resized ones are
-# legalized, as in the first round.
 set block [ord::get_db_block]
-set masters [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [$inst getName]
-    }
-}
-set pin_counts [dict create]
-foreach net [$block getNets] {
-    dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-}
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
 
 # The first round mends a slow register clock pin with a buffer between the
 # leaf net and the slow pins (eco.tcl), which clocks those flops one stage
@@ -81,7 +46,9 @@ global_route -start_incremental
 # onto the net that feeds its leaf buffer, where it stands beside that
 # buffer as a clone and takes its slow pins at the leaf's own stage. The
 # buffers on memory clock pins, and any whose leaf is not a plain buffer,
-# stay where the round put them.
+# stay where the round put them. The move comes before the parasitics are
+# read, since the estimator refuses a repair on nets changed behind it
+# (EST-0104).
 if {$mode eq "shift"} {
     set moved_up 0
     foreach inst [$block getInsts] {
@@ -102,6 +69,42 @@ if {$mode eq "shift"} {
     }
     flow_figure eco_clock_buffers_moved_up $moved_up
 }
+# Nets that the first round made have no extraction and take the placement
+# estimate; every other net takes its extraction from 6_final, read before
+# the constraints as load_routed_corners does (budgets.tcl).
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    read_spef -corner $corner $out/6_final.spef
+}
+set ::clock_tree_built 1
+read_checked_sdc [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
+set_propagated_clock [all_clocks]
+flow_figure hold_reference_input_delays_$mode [hold_reference_delays FF]
+report_setup_figures eco_${mode}_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The cells in place are locked while the new and resized ones are
+# legalized, as in the first round.
+set masters [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked [$inst getName]
+    }
+}
+set pin_counts [dict create]
+foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -start_incremental
+
 # In functional mode setup is repaired first, at the first round's margin,
 # in case the shift session's delay cells took any of it.
 if {$mode eq "func"} {

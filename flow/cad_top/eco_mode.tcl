@@ -51,6 +51,7 @@ set block [ord::get_db_block]
 # (EST-0104).
 if {$mode eq "shift"} {
     set moved_up 0
+    set leaves [dict create]
     foreach inst [$block getInsts] {
         if {![string match eco_clock_buffer* [$inst getName]]} continue
         set on_flops 1
@@ -65,9 +66,26 @@ if {$mode eq "shift"} {
         set input [$inst findITerm A]
         $input disconnect
         $input connect [[[$leaf getInst] findITerm A] getNet]
+        dict set leaves [[$leaf getInst] getName] 1
         incr moved_up
     }
     flow_figure eco_clock_buffers_moved_up $moved_up
+    # A leaf buffer whose every pin took such a buffer now drives nothing
+    # (the gated branches of u_miss.g_fifo in the first build with this
+    # move, where the detailed router then stopped on its unguided output,
+    # DRT-0222); it goes, with its net, and the moved buffers take its
+    # place in the tree.
+    set leaves_removed 0
+    foreach name [dict keys $leaves] {
+        set leaf_inst [$block findInst $name]
+        set leaf_net [[$leaf_inst getFirstOutput] getNet]
+        if {[llength [$leaf_net getITerms]] == 1 && [llength [$leaf_net getBTerms]] == 0} {
+            odb::dbInst_destroy $leaf_inst
+            odb::dbNet_destroy $leaf_net
+            incr leaves_removed
+        }
+    }
+    flow_figure eco_clock_leaves_removed $leaves_removed
 }
 # Nets that the first round made have no extraction and take the placement
 # estimate; every other net takes its extraction from 6_final, read before

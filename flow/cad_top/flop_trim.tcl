@@ -111,17 +111,12 @@ proc flop_trim_slack {inst kind direction} {
 # start: the launching cell (none where a port launches the path), then
 # each cell whose output the path passes. A path end is read out in full
 # before any slack is asked of a pin, since that query frees the path ends
-# (a pin query between them crashed OpenSTA in a trial). Output ports take
-# their own margin.
-proc hold_misses {margin output_margin} {
+# (a pin query between them crashed OpenSTA in a trial), and so is each
+# search's batch before the next search, which frees them too (the output
+# ports' search after a batch of other misses aborted OpenSTA in the shift
+# session of run r33). Output ports take their own margin.
+proc hold_rows {ends} {
     set rows {}
-    set ends [find_timing_paths -path_delay min -group_path_count 1000 \
-                  -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
-    if {$output_margin > $margin} {
-        lappend ends {*}[find_timing_paths -path_delay min -to [all_outputs] \
-                             -group_path_count 1000 -endpoint_path_count 1 \
-                             -slack_max $output_margin -sort_by_slack]
-    }
     foreach end $ends {
         set cells {}
         set first 1
@@ -139,6 +134,17 @@ proc hold_misses {margin output_margin} {
         }
         lappend rows [list [get_full_name [get_property $end endpoint]] \
                           [get_property $end slack] $cells]
+    }
+    return $rows
+}
+
+proc hold_misses {margin output_margin} {
+    set rows [hold_rows [find_timing_paths -path_delay min -group_path_count 1000 \
+                             -endpoint_path_count 1 -slack_max $margin -sort_by_slack]]
+    if {$output_margin > $margin} {
+        lappend rows {*}[hold_rows [find_timing_paths -path_delay min -to [all_outputs] \
+                                        -group_path_count 1000 -endpoint_path_count 1 \
+                                        -slack_max $output_margin -sort_by_slack]]
     }
     return $rows
 }

@@ -154,9 +154,12 @@ R16    With the constraints of this revision on the routed top of r18, the
        hold, by up to 171.5 ps at FF. On the routed top of r27 the proof
        passes again (45,461 SE pins, 318 scan muxes), output hold in
        shift is -49.1 ps at FF at ``apb_prdata[1]``, and flat shift hold
-       is -171.3 ps at SS at a lane capture register
+       is -171.3 ps at SS at a lane capture register. On the routed top
+       of r33, with the APB root's delay buffers, output hold in shift
+       passes (+35.6 ps at FF) and so does the proof
 R17    On the routed top of r27 ``make own-clock-tree`` passes: ``core_clk``
-       insertion 555.0 ps and skew 62.6 ps at SS, 399.3 and 55.8 ps at FF
+       insertion 555.0 ps and skew 62.6 ps at SS, 399.3 and 55.8 ps at FF;
+       on that of r33, 527.0 and 75.3 ps at SS (two H-tree nets open)
 R18    On the routed top of r32 sign-off's IR check reads 1.05% on VDD
        and 1.35% on VSS at SS, within the top's 2%
 R19    Sign-off's constraint check of the top passes with nothing pending,

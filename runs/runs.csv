@@ -80,3 +80,5 @@ r32,ab22112,cad_port,rebuild from synthesis without the tree builder's rule,0.00
 r32,ebfe766,cad_port,make signoff-port --record,0.0097,0.0,0.0021,,0,,SIGNOFF PASS (28); IR at SS 0.57% VDD 0.54% VSS; 25.6 mW at SS
 r32,ebfe766,cad_top,rebuild from synthesis,-0.1233,-0.4051,0.0026,0,0,,global route 34 overflow iterations (23.5 min) and DPL-0036 on 3 repeaters above u_port2 until the wider legalizer search; ECO round -187.9 to +20.8 ps (788 cells); reroute 46.4 min; final -123.3 ps at u_port3/reg_write; 31 slew violations left
 r32,21f9bb5,cad_top,sign-off --record,-0.1233,-0.4051,-0.0954,,0,,SIGNOFF FAIL (25 pass; failed slack lvs exceptions; open electrical); IR at SS 1.05% VDD 1.35% VSS; 218.9 mW; own scripts fail flat setup (-420.0 ps) core_clk skew SS (108.6 ps) and the shift exception proof; scan shift of final netlists passes
+r33,6fa46fc,cad_port,rebuild from synthesis and make signoff-port --record,0.0097,0.0,0.0021,0,0,,repeats run r32: detailed route 17.7 min; ECO 624 cells; reroute 20.2 min; SIGNOFF PASS (28)
+r33,6cc11a3,cad_top,rebuild with the post-route round; sign-off not recorded,0.0044,0.0,-0.0451,0,0,,ECO round -92.9 to +20.8 ps; reroute 54.6 min; post-route round -31.3 to -21.5 ps (42 cells; route in place 0 violations but 2 H-tree nets open); trim +4.4 ps; final shift session aborted (OpenSTA); SIGNOFF FAIL (23 pass; routing lvs parasitics slack exceptions record); IR 1.04%/1.32%; 218.8 mW

@@ -1,15 +1,16 @@
 #!/bin/bash
 # ============================================================================
-# post_route.sh  The top's 7_3_eco stage: repair and route in place; if the
-# router stops on pins without an access point (DRT-1231), route in place
-# again with those pins' nets taken up too, at most twice; if it still
-# stops, route every net on its guides (see post_route.tcl)
+# post_route.sh  The top's 7_3_eco stage: hold repair in shift mode, then
+# repair in functional mode and route in place; if the router stops on pins
+# without an access point (DRT-1231), route in place again with those pins'
+# nets taken up too, at most twice; if it still stops, route every net on
+# its guides (see post_route.tcl)
 # ============================================================================
 # Run: env BLOCK=cad_top flow/cad_top/post_route.sh OPENROAD_COMMAND...
 set -o pipefail -f
 out=${FLOW_OUT:-build/cad_top}
 repaired=$out/7_3_eco_repaired.odb
-rm -f "$repaired" "$out"/7_3_eco_session*.log
+rm -f "$repaired" "$out"/7_3_eco_shift.* "$out"/7_3_eco_session*.log
 
 # session N [ENV...]: one OpenROAD session of post_route.tcl, its output
 # also kept in 7_3_eco_sessionN.log
@@ -25,6 +26,10 @@ access_pins() {
 }
 
 command=("$@")
+if ! session 0 POST_ROUTE_MODE=shift; then
+    echo "post_route.sh: the shift session failed" >&2
+    exit 1
+fi
 if session 1; then
     exit 0
 fi

@@ -11,7 +11,9 @@
 # trim then takes up what is left without a new wire.
 #
 # Run: env BLOCK=cad_top flow/cad_top/post_route.sh OPENROAD_COMMAND...
-# The first session repairs and writes 7_3_eco_repaired.odb, then routes in
+# A first session (POST_ROUTE_MODE=shift) repairs hold in shift mode and
+# writes 7_3_eco_shift.odb. The functional session reads it, repairs,
+# writes 7_3_eco_repaired.odb with the trunk's wires fixed, then routes in
 # place. Routed in place, the detailed router can stop on a pin without an
 # access point on a cell that the repair did not touch (DRT-1231: on run
 # r32's routed top, the scan enable pin of u_ret_xbar.ret_data[383] in the
@@ -22,31 +24,228 @@
 # partition's routed database, a route in place with three nets taken up
 # stopped so on the scan enable pin of u_lane3.read_data_q[37], and routed
 # to no violation in 8 minutes with that pin's net taken up as well. If
-# the route in place still stops, a last session takes away every signal wire and routes all nets on
-# their guides (POST_ROUTE_FULL=1), as eco_route.tcl does; that route has
-# not met the error in any run.
+# the route in place still stops, a last session takes away every signal
+# wire and routes all nets on their guides (POST_ROUTE_FULL=1), as
+# eco_route.tcl does; that route has not met the error in any run.
 
 source flow/lib/stage.tcl
 source flow/lib/corners.tcl
 source flow/lib/budgets.tcl
 source flow/lib/outputs.tcl
 
+# The nets of the block whose extraction in SPEF reaches only some of their
+# loads, that is, the nets left open. The route in place of run r33 took up
+# part of two nets of the core_clk H-tree that the repair had not touched
+# (core_clk_split_net and core_clk_branch_west_net, both on the trunk's
+# non-default rule) and reported no violation, so the router's count alone
+# does not show an open net; the timer's annotation report does, as its
+# partially annotated drivers.
+proc open_nets {spef} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $spef
+    }
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set lines [split [sta::redirect_string_end] \n]
+    set head [lsearch -regexp $lines {^Found [0-9]+ partially unannotated drivers\.$}]
+    if {$head < 0} {
+        error "the annotation report of $spef has no line of partially annotated drivers"
+    }
+    regexp {^Found ([0-9]+) } [lindex $lines $head] -> count
+    set block [ord::get_db_block]
+    set nets {}
+    foreach line [lrange $lines [expr {$head + 1}] end] {
+        if {![regexp {^ (\S+)$} $line -> driver]} continue
+        set pin [get_pins -quiet $driver]
+        if {[llength $pin] == 1} {
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        } elseif {[llength [set port [get_ports -quiet $driver]]] == 1} {
+            set net [[sta::sta_to_db_port $port] getNet]
+        } else {
+            error "the annotation report names a driver $driver that is no pin or port of the block"
+        }
+        lappend nets [$net getName]
+    }
+    if {[llength $nets] != $count} {
+        error "the annotation report of $spef counts $count partially annotated drivers and lists [llength $nets]"
+    }
+    return [lsort -unique $nets]
+}
+
+# The wire of a net encoded again, shape for shape, with every path FIXED,
+# so that the detailed router keeps it as it is and routes the other nets
+# round it. The route in place of run r33 took up parts of two nets of the
+# core_clk H-tree to clear violations near them and left both open
+# (core_clk_split_net and core_clk_branch_west_net, on the trunk's
+# non-default rule), and a route in place of those two nets, on a copy of
+# that database, opened the trunk net before them (core_clk_trunk_3_net).
+# On run r32's rerouted database the trunk's seven nets so encoded wrote a
+# DEF that differs from the original in the word FIXED alone. The opcodes
+# are those of the wire decoder: 0 path, 1 junction, 2 short, 3 virtual
+# wire, 4 point, 5 point with extension, 6 via, 7 technology via, 8 patch,
+# 9 and 10 pins, 11 rule.
+proc fix_net_wire {net} {
+    # The decoder cannot hand a patch's offsets to Tcl; they are read from
+    # the wire's own encoding, where each patch is an opcode 14 (the codec's
+    # rectangle) and three operands, in the decoder's order.
+    set wire [$net getWire]
+    set rects {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+        if {([$wire getOpcode $i] & 0x1F) == 14} {
+            lappend rects [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+        }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    set end $::odb::dbWireDecoder_END_DECODE
+    while {[set op [$decoder next]] != $end} {
+        switch $op {
+            0 - 1 - 2 - 3 {
+                set rule NULL
+                if {$op == 0} {
+                    set entry [list $op [$decoder getLayer]]
+                } elseif {$op == 1} {
+                    set entry [list $op [$decoder getJunctionValue]]
+                } else {
+                    set entry [list $op [$decoder getJunctionValue] [$decoder getLayer]]
+                }
+                if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
+                    $decoder next
+                    set rule [$decoder getRule]
+                }
+                lappend ops [list {*}$entry $rule]
+            }
+            4 {lappend ops [list $op [$decoder getJunctionId] {*}[$decoder getPoint]]}
+            5 {lappend ops [list $op [$decoder getJunctionId] {*}[$decoder getPoint_ext]]}
+            6 {lappend ops [list $op [$decoder getJunctionId] [$decoder getVia]]}
+            7 {lappend ops [list $op [$decoder getJunctionId] [$decoder getTechVia]]}
+            8 {
+                if {![llength $rects]} {
+                    error "wire of [$net getName]: more patches decoded than encoded"
+                }
+                set rects [lassign $rects rect]
+                lappend ops [list $op {*}$rect]
+            }
+            9 {lappend ops [list $op [$decoder getITerm]]}
+            10 {lappend ops [list $op [$decoder getBTerm]]}
+            default {error "wire of [$net getName]: opcode $op not read"}
+        }
+    }
+    if {[llength $rects]} {
+        error "wire of [$net getName]: fewer patches decoded than encoded"
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    set ids [dict create]
+    foreach entry $ops {
+        set rest [lassign $entry op]
+        switch $op {
+            0 - 1 - 2 - 3 {
+                # A path from a junction takes the junction's layer.
+                set rule [lindex $rest end]
+                set operands [lrange $rest 0 end-1]
+                if {$op != 0} {
+                    lset operands 0 [dict get $ids [lindex $operands 0]]
+                }
+                set command [lindex {newPath newPath newPathShort newPathVirtualWire} $op]
+                if {$rule eq "NULL"} {
+                    $encoder $command {*}$operands FIXED
+                } else {
+                    $encoder $command {*}$operands FIXED $rule
+                }
+            }
+            4 - 5 {
+                set rest [lassign $rest jid]
+                dict set ids $jid [$encoder addPoint {*}$rest]
+            }
+            6 {
+                lassign $rest jid via
+                dict set ids $jid [$encoder addVia $via]
+            }
+            7 {
+                lassign $rest jid via
+                dict set ids $jid [$encoder addTechVia $via]
+            }
+            8 {$encoder addRect {*}$rest}
+            9 {$encoder addITerm {*}$rest}
+            10 {$encoder addBTerm {*}$rest}
+        }
+    }
+    $encoder end
+}
+
+# The load pins over their slew limit, as the timer's report lists them;
+# a list that disagrees with the timer's count stops the stage.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set pins {}
+    foreach line [split [sta::redirect_string_end] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    set count [sta::max_slew_violation_count]
+    if {[llength $pins] != $count} {
+        error "the slew report lists [llength $pins] pins over the limit where the timer counts $count"
+    }
+    foreach pin $pins {
+        if {[llength [get_pins -quiet $pin]] != 1} {
+            error "the slew report names $pin, which is no cell pin of the block"
+        }
+    }
+    return $pins
+}
+
+# The centre of a cell pin (a dbITerm), in um.
+proc iterm_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        error "pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Detailed route, fill, supplies and the stage's outputs, with its figures
-# on the new extraction.
+# on the new extraction. The nets that the route leaves open lose their
+# wires and are routed in place again, at most twice.
 # A round that changed nothing writes the database without a route.
 proc post_route_detail_and_write {{route 1}} {
     global out reports fill_cells report_after
     set drc $reports/7_3_eco_drc.rpt
-    if {$route} {
-        detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
-        flow_figure post_route_router_violations [set markers [detailed_route_num_drvs]]
-        if {$markers} {
-            write_db $out/7_3_eco_failed.odb
-            error "the post-route repair's route left $markers violations, listed in $drc"
+    set block [ord::get_db_block]
+    for {set pass 1} {1} {incr pass} {
+        if {$route} {
+            detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+            flow_figure post_route_router_violations_$pass [set markers [detailed_route_num_drvs]]
+            if {$markers} {
+                write_db $out/7_3_eco_failed.odb
+                error "the post-route repair's route left $markers violations, listed in $drc"
+            }
         }
-    }
-    foreach step [list [list filler_placement $fill_cells] global_connect check_supplies {write_outputs 7_3_eco}] {
-        {*}$step
+        if {$pass == 1} {
+            foreach step [list [list filler_placement $fill_cells] global_connect check_supplies] {
+                {*}$step
+            }
+        }
+        write_outputs 7_3_eco
+        if {!$route} break
+        set open [open_nets $out/7_3_eco.spef]
+        flow_figure post_route_open_nets_$pass [llength $open]
+        if {[llength $open] == 0} break
+        puts "post_route.tcl: open after route $pass: [join $open {, }]"
+        if {$pass == 3} {
+            write_db $out/7_3_eco_failed.odb
+            error "[llength $open] nets stay open after three routes in place, first [lindex $open 0]"
+        }
+        foreach name $open {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
     }
     if {$report_after} {
         foreach corner {SS FF} {
@@ -56,11 +255,15 @@ proc post_route_detail_and_write {{route 1}} {
     }
 }
 
+set mode [expr {[info exists ::env(POST_ROUTE_MODE)] ? $::env(POST_ROUTE_MODE) : "func"}]
+if {$mode ni {shift func}} {
+    error "POST_ROUTE_MODE is $mode, not shift or func"
+}
 set full_route [expr {[info exists ::env(POST_ROUTE_FULL)] && $::env(POST_ROUTE_FULL)}]
 set retry_pins [expr {[info exists ::env(POST_ROUTE_PINS)] ? $::env(POST_ROUTE_PINS) : ""}]
 # Only the first session has the constraints loaded to report its figures;
 # the later ones are timed by 7_final.
-set report_after [expr {!$full_route && $retry_pins eq ""}]
+set report_after [expr {$mode eq "func" && !$full_route && $retry_pins eq ""}]
 if {$full_route || $retry_pins ne ""} {
     read_views_corners {SS FF}
     read_db $out/7_3_eco_repaired.odb
@@ -116,8 +319,17 @@ if {$full_route || $retry_pins ne ""} {
     }
     post_route_detail_and_write
 } else {
-    load_routed_corners 7_2_route
-    report_setup_figures before_post_route
+    # The shift session times the rerouted database in shift mode, with the
+    # shift SDC in the place of the functional one that load_routed_corners
+    # reads; the functional session reads the database that it wrote, whose
+    # extraction is the reroute's (a copy of it).
+    if {$mode eq "shift"} {
+        set sdc_func $sdc_shift
+        load_routed_corners 7_2_route
+    } else {
+        load_routed_corners 7_3_eco_shift
+    }
+    report_setup_figures before_post_route_$mode
 
     set block [ord::get_db_block]
 
@@ -159,16 +371,58 @@ if {$full_route || $retry_pins ne ""} {
     # A new net is timed on its placement estimate, every other one on its
     # extraction. The estimate knows no detour, so slew and capacitance keep
     # a margin of 10%, and setup one of 10 ps; hold keeps the level's routed
-    # margin.
+    # margin. The functional session reads the reroute's extraction for the
+    # nets that the shift session changed as well, pins that they no longer
+    # have and all; those nets carry shift paths, which the functional mode
+    # does not time.
     estimate_parasitics -placement
     foreach corner {SS FF} {
         read_spef -corner $corner $out/7_2_route.spef
     }
+    # Shift hold at the fast corner is short from scan_in into the
+    # partitions' scan inputs, where the partition's own clock latency
+    # stands behind the pin (scan_in[18] into u_port2/scan_in[2]). The ECO
+    # round's shift session left +8.0 ps there on its own database and the
+    # reroute -19.6 ps (run r33). With a margin of 10 ps this session read
+    # +10.1 ps on its estimate, and the final stage -16.6 ps on the routed
+    # database, with the partition's clock 10.6 ps later at its pin (run
+    # r34); the margin is now 35 ps. Shift setup has over 5 ns of slack.
     set post_slew_margin  10
     set post_setup_margin 10.0
-    repair_design -slew_margin $post_slew_margin -cap_margin $post_slew_margin
-    repair_timing -setup -setup_margin $post_setup_margin
-    repair_timing -hold -hold_margin $routed_hold_margin
+    set post_shift_hold_margin 35.0
+    # repair_design buffers a net on its Steiner estimate, which knows no
+    # detour. On the rerouted top of run r33 it left 20 of the 100 loads of
+    # net10788, driven by one BUFx24 across the die, and the far end of the
+    # 160 um net into wire16808/A over the 320 ps slew limit on their
+    # extraction, at up to 338.9 ps. In this session a fanout limit of 64
+    # splits the nets of more loads (19 nets on that database, in a scratch
+    # session, which then left wire16808/A alone over the limit), and a
+    # load still over the limit takes a buffer halfway from its driver.
+    set post_max_fanout 64
+    set post_slew_buffer BUFx4f_ASAP7_75t_R
+    if {$mode eq "shift"} {
+        repair_timing -hold -hold_margin $post_shift_hold_margin
+    } else {
+        set_max_fanout $post_max_fanout [current_design]
+        repair_design -slew_margin $post_slew_margin -cap_margin $post_slew_margin
+        set slew_buffers 0
+        foreach pin [slew_violators] {
+            set iterm [sta::sta_to_db_pin [get_pins $pin]]
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                error "the net of $pin, over the slew limit, has no driving cell"
+            }
+            lassign [iterm_place $iterm] x y
+            lassign [iterm_place $driver] dx dy
+            insert_buffer -buffer_cell $post_slew_buffer -load_pins [get_pins $pin] \
+                -location [list [expr {($x + $dx) / 2.0}] [expr {($y + $dy) / 2.0}]] \
+                -buffer_name post_route_slew
+            incr slew_buffers
+        }
+        flow_figure post_route_slew_buffers $slew_buffers
+        repair_timing -setup -setup_margin $post_setup_margin
+        repair_timing -hold -hold_margin $routed_hold_margin
+    }
 
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -213,14 +467,38 @@ if {$full_route || $retry_pins ne ""} {
     foreach wire [lsearch -all -inline -not -exact $wires NULL] {
         odb::dbWire_destroy $wire
     }
-    flow_figure post_route_changed_cells $changed_cells
-    flow_figure post_route_nets_rerouted [dict size $touched]
-    global_route -end_incremental -congestion_report_file $reports/7_3_eco_congestion.rpt
+    flow_figure post_route_${mode}_changed_cells $changed_cells
+    flow_figure post_route_${mode}_nets_rerouted [dict size $touched]
+    global_route -end_incremental -congestion_report_file $reports/7_3_eco_${mode}_congestion.rpt
 
-    if {$changed_cells == 0 && [dict size $touched] == 0} {
-        post_route_detail_and_write 0
+    if {$mode eq "shift"} {
+        report_setup_figures after_post_route_shift_estimate
+        write_db $out/7_3_eco_shift.odb
+        file copy -force $out/7_2_route.spef $out/7_3_eco_shift.spef
     } else {
-        write_db $out/7_3_eco_repaired.odb
-        post_route_detail_and_write
+        # The route covers the nets of both sessions: every signal net of
+        # two pins or more that has no wire.
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                incr unrouted
+            }
+        }
+        flow_figure post_route_nets_unrouted $unrouted
+        if {$unrouted == 0} {
+            post_route_detail_and_write 0
+        } else {
+            set fixed 0
+            foreach net [$block getNets] {
+                if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+                    fix_net_wire $net
+                    incr fixed
+                }
+            }
+            flow_figure post_route_fixed_trunk_nets $fixed
+            write_db $out/7_3_eco_repaired.odb
+            post_route_detail_and_write
+        }
     }
 }

@@ -386,10 +386,15 @@ if {$full_route || $retry_pins ne ""} {
     # reroute -19.6 ps (run r33). With a margin of 10 ps this session read
     # +10.1 ps on its estimate, and the final stage -16.6 ps on the routed
     # database, with the partition's clock 10.6 ps later at its pin (run
-    # r34); the margin is now 35 ps. Shift setup has over 5 ns of slack.
+    # r34a). With a margin of 35 ps on every shift endpoint the repair had
+    # legalized 3,316 cells when it was stopped, so the margin stays 10 ps,
+    # and in this session the partitions' clock pins take the shift SDC's
+    # 10 ps of hold uncertainty and 25 ps more. Shift setup has over 5 ns
+    # of slack.
     set post_slew_margin  10
     set post_setup_margin 10.0
-    set post_shift_hold_margin 35.0
+    set post_shift_hold_margin 10.0
+    set post_partition_hold_uncertainty [expr {10.0 + 25.0}]
     # repair_design buffers a net on its Steiner estimate, which knows no
     # detour. On the rerouted top of run r33 it left 20 of the 100 loads of
     # net10788, driven by one BUFx24 across the die, and the far end of the
@@ -401,6 +406,11 @@ if {$full_route || $retry_pins ne ""} {
     set post_max_fanout 64
     set post_slew_buffer BUFx4f_ASAP7_75t_R
     if {$mode eq "shift"} {
+        set partition_clock_pins [get_pins u_port*/scan_clk]
+        if {[llength $partition_clock_pins] != 4} {
+            error "found [llength $partition_clock_pins] partition scan_clk pins, not 4"
+        }
+        set_clock_uncertainty -hold $post_partition_hold_uncertainty $partition_clock_pins
         repair_timing -hold -hold_margin $post_shift_hold_margin
     } else {
         set_max_fanout $post_max_fanout [current_design]

@@ -156,7 +156,8 @@ R16    With the constraints of this revision on the routed top of r18, the
        shift is -49.1 ps at FF at ``apb_prdata[1]``, and flat shift hold
        is -171.3 ps at SS at a lane capture register. On the routed top
        of r33, with the APB root's delay buffers, output hold in shift
-       passes (+35.6 ps at FF) and so does the proof
+       passes (+35.6 ps at FF) and so does the proof; on that of r34
+       sign-off's shift hold passes, +2.4 ps at FF
 R17    On the routed top of r27 ``make own-clock-tree`` passes: ``core_clk``
        insertion 555.0 ps and skew 62.6 ps at SS, 399.3 and 55.8 ps at FF;
        on that of r33, 527.0 and 75.3 ps at SS (two H-tree nets open)

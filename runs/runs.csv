@@ -82,3 +82,5 @@ r32,ebfe766,cad_top,rebuild from synthesis,-0.1233,-0.4051,0.0026,0,0,,global ro
 r32,21f9bb5,cad_top,sign-off --record,-0.1233,-0.4051,-0.0954,,0,,SIGNOFF FAIL (25 pass; failed slack lvs exceptions; open electrical); IR at SS 1.05% VDD 1.35% VSS; 218.9 mW; own scripts fail flat setup (-420.0 ps) core_clk skew SS (108.6 ps) and the shift exception proof; scan shift of final netlists passes
 r33,6fa46fc,cad_port,rebuild from synthesis and make signoff-port --record,0.0097,0.0,0.0021,0,0,,repeats run r32: detailed route 17.7 min; ECO 624 cells; reroute 20.2 min; SIGNOFF PASS (28)
 r33,6cc11a3,cad_top,rebuild with the post-route round; sign-off not recorded,0.0044,0.0,-0.0451,0,0,,ECO round -92.9 to +20.8 ps; reroute 54.6 min; post-route round -31.3 to -21.5 ps (42 cells; route in place 0 violations but 2 H-tree nets open); trim +4.4 ps; final shift session aborted (OpenSTA); SIGNOFF FAIL (23 pass; routing lvs parasitics slack exceptions record); IR 1.04%/1.32%; 218.8 mW
+r34a,6821398,cad_top,7_3_eco and 7_final from run r33's rerouted database,0.0057,0.0,-0.0166,0,0,,post-route round with shift session (margin 10 ps; 59 cells); trunk nets FIXED; route in place 0 violations in 7 passes; no open net; -16.8 ps after the round and +5.7 ps after the trim; shift hold -16.6 ps at FF at u_port2/scan_in[2]; not signed off
+r34,702967e,cad_top,7_3_eco and 7_final from run r33's rerouted database,0.003,0.0,0.0024,0,0,,shift session with 25 ps more hold uncertainty on the partition clock pins (65 cells); functional round 78 cells; route in place 0 violations in 5 passes (15.4 min); no open net; trim 14 swaps; SIGNOFF FAIL on stale pending rows and 6 M6 spacing markers beside the fixed trunk (24 pass); IR 1.04%/1.32%; 218.9 mW

@@ -160,7 +160,8 @@ R16    With the constraints of this revision on the routed top of r18, the
        sign-off's shift hold passes, +2.4 ps at FF
 R17    On the routed top of r27 ``make own-clock-tree`` passes: ``core_clk``
        insertion 555.0 ps and skew 62.6 ps at SS, 399.3 and 55.8 ps at FF;
-       on that of r33, 527.0 and 75.3 ps at SS (two H-tree nets open)
+       on that of r33, 527.0 and 75.3 ps at SS (two H-tree nets open);
+       on that of r34, 562.3 and 82.3 ps at SS, 402.8 and 77.5 ps at FF
 R18    On the routed top of r32 sign-off's IR check reads 1.05% on VDD
        and 1.35% on VSS at SS, within the top's 2%
 R19    Sign-off's constraint check of the top passes with nothing pending,

@@ -128,7 +128,17 @@ pending rows of the slew, shift hold, opens and parasitics misses are
 removed, and the ``routing`` row now states these markers.
 
 Own checks on this layout: ``make scan-port scan-top`` passes (every chain
-of both final netlists, 60,121 shift cycles at the top).
+of both final netlists, 60,121 shift cycles at the top). ``make -k
+own-scripts``: ``core_clk`` insertion and skew 562.3 and 82.3 ps at SS
+(402.8 and 77.5 ps at FF), lane clocks at most 186.4 and 18.3 ps, Gray
+crossings, SLVT share (6.6% and 10.0%), utilization (59.6%), channels,
+port buffers and the proof of the shift exceptions pass; flat timing
+passes in the functional mode (setup +3.0 ps at SS, hold +2.1 ps at FF)
+and fails hold in shift, -43.6 ps at FF and -21.4 ps at SS, into
+``u_port2/u_lane3.u_read_gray_sync.stage1_q[0]``, where run r32's layout
+read +5.1 ps. That path was not read; it stands as the ``flat_shift_hold``
+row of ``signoff/pending``. The ``core_clk_skew`` row is removed, since
+the H-tree nets are whole and the skew is under 100 ps.
 
 Unchecked
 =========
@@ -136,6 +146,8 @@ Unchecked
 * ``make handoff`` was not run on this layout.
 * A mistaken ``make picture-routed`` without ``NUM_CORES=8`` ran the
   partition's stages from synthesis to global route again at 4 threads
-  in the build folder before it was stopped; they were run again at 8
-  threads, and the partition's outputs that the top and sign-off read
-  (abstract, views, GDS, final netlist) were not touched.
+  in the build folder before it was stopped. They were run again at 8
+  threads, and the partition's routed database came out byte for byte as
+  before, so its later stages stay up to date; the outputs that the top
+  and sign-off read (abstract, views, GDS, final netlist) were not
+  touched.

@@ -69,7 +69,7 @@ ci:
 
 ci-layout: ci-flow ci-floorplan-check floorplan-check-top signoff-early own-scripts-bad ci-scan sources-top
 
-ci-function: model-test signoff-function coverage fourstate
+ci-function: model-test signoff-function coverage fourstate bench-bad
 
 # The placed partition already carries its stitched chains, so CI shifts
 # through them and through a copy with one link broken.

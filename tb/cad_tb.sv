@@ -1150,6 +1150,37 @@ module cad_tb;
   bit  apb_aborted    = 0;
   real apb_reset_fall = 0.0;
 
+  // Wait states (Interface, section 1.4): 4 for every access, 5 when its setup
+  // phase directly follows the previous access phase, at the rated clocks. An
+  // access is not judged when a reset, a stopped apb_clk or a slipped apb_clk
+  // edge falls in it, or when a core reset ended less than APB_SETTLE_NS
+  // before its setup phase.
+  localparam real APB_SETTLE_NS = 50.0;
+
+  real apb_edge_time   = -1.0;
+  real apb_done_time   = -2.0;
+  real core_reset_rise = 0.0;
+  bit  apb_disturbed   = 0;
+  int  apb_follows_judged = 0;
+
+  always @(posedge apb_clk) begin
+    apb_edge_time = $realtime;
+  end
+
+  always @(negedge core_rst_n or negedge apb_rst_n) begin
+    apb_disturbed = 1;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_reset_rise = $realtime;
+  end
+
+  always @(negedge apb_clk) begin
+    if (apb_slip > 0.0 || apb_stopped) begin
+      apb_disturbed = 1;
+    end
+  end
+
   always @(negedge apb_rst_n) begin
     apb_psel       = 0;
     apb_penable    = 0;
@@ -1185,6 +1216,9 @@ module cad_tb;
                             output logic [31:0] rdata, output bit slverr, output bit aborted,
                             input bit aligned = 0);
     int waited;
+    bit follows;
+    string kind;
+    string place;
     wait (!apb_lock);
     apb_lock = 1;
     aborted = 0;
@@ -1196,6 +1230,11 @@ module cad_tb;
     end
     apb_aborted = !apb_rst_n;
     if (!apb_aborted) begin
+      // The setup phase follows the previous access phase when that access
+      // ended on the last apb_clk edge
+      follows = (apb_done_time == apb_edge_time);
+      apb_disturbed = !core_rst_n || !apb_rst_n || apb_stopped || apb_slip > 0.0 ||
+                      $realtime - core_reset_rise < APB_SETTLE_NS;
       apb_psel    = 1;
       apb_penable = 0;
       apb_pwrite  = write;
@@ -1215,11 +1254,29 @@ module cad_tb;
         if (apb_pready === 1'b1) begin
           rdata  = apb_prdata;
           slverr = apb_pslverr;
+          apb_done_time = $realtime;
           break;
         end
         waited++;
         if (waited > 2000) begin
           fail($sformatf("apb: no pready for %s at %03h", write ? "write" : "read", address));
+        end
+      end
+      if (!apb_aborted && !apb_disturbed) begin
+        kind = "read";
+        if (write) begin
+          kind = "write";
+        end
+        place = "not directly after";
+        if (follows) begin
+          place = "directly after";
+        end
+        if (waited != (follows ? 5 : 4)) begin
+          fail($sformatf("apb: %s at %03h took %0d wait states, expected %0d (setup phase %s the previous access)",
+                         kind, address, waited, follows ? 5 : 4, place));
+        end
+        if (follows) begin
+          apb_follows_judged++;
         end
       end
       #2.0;
@@ -1230,10 +1287,11 @@ module cad_tb;
     apb_lock = 0;
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit error_expected = 0);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit error_expected = 0,
+                          input bit aligned = 0);
     bit slverr;
     bit aborted;
-    apb_access(0, address, '0, rdata, slverr, aborted);
+    apb_access(0, address, '0, rdata, slverr, aborted, aligned);
     if (aborted) begin
       fail($sformatf("apb: read at %03h cut off by a reset", address));
     end
@@ -1242,11 +1300,12 @@ module cad_tb;
     end
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input bit error_expected = 0);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input bit error_expected = 0,
+                           input bit aligned = 0);
     logic [31:0] rdata;
     bit slverr;
     bit aborted;
-    apb_access(1, address, wdata, rdata, slverr, aborted);
+    apb_access(1, address, wdata, rdata, slverr, aborted, aligned);
     if (aborted) begin
       fail($sformatf("apb: write at %03h cut off by a reset", address));
     end
@@ -1255,9 +1314,10 @@ module cad_tb;
     end
   endtask
 
-  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF);
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF,
+                            input bit aligned = 0);
     logic [31:0] value;
-    apb_read(address, value);
+    apb_read(address, value, 0, aligned);
     if ((value & mask) != (expected & mask)) begin
       fail($sformatf("apb: register %03h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
     end
@@ -1639,6 +1699,23 @@ module cad_tb;
     apb_write(REG_SCRATCH | 12'h2, 32'h0123_4567);
     apb_expect(REG_SCRATCH, 32'h0123_4567);
     apb_expect(REG_ID | 12'h1, 32'h0CAD_0001);
+
+    // Back-to-back accesses, each setup phase directly after the previous
+    // access phase: global and port registers, reads and writes, and an
+    // unmapped address. The wait-state check expects 5 for each.
+    apb_write(REG_SCRATCH, 32'h3C5A_C3A5);
+    apb_expect(REG_SCRATCH, 32'h3C5A_C3A5, 32'hFFFF_FFFF, 1);
+    apb_write(REG_SCRATCH, 32'h0123_4567, 0, 1);
+    apb_expect(REG_SCRATCH, 32'h0123_4567, 32'hFFFF_FFFF, 1);
+    apb_expect(port_register(1, REG_FRAME_COUNT), 32'h0, 32'hFFFF_FFFF, 1);
+    apb_write(port_register(2, REG_PORT_CONTROL), 32'h0, 0, 1);
+    apb_expect(port_register(2, REG_PORT_CONTROL), 32'h0, 32'h1, 1);
+    apb_write(port_register(2, REG_PORT_CONTROL), 32'h1, 0, 1);
+    apb_read(12'h9A0, value, 1, 1);
+    apb_expect(REG_ID, 32'h0CAD_0001, 32'hFFFF_FFFF, 1);
+    if (apb_follows_judged != 9) begin
+      fail($sformatf("apb: %0d back-to-back accesses judged, expected 9", apb_follows_judged));
+    end
 
     // Read-only registers ignore writes
     apb_write(REG_ID, 32'hFFFF_FFFF);

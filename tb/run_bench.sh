@@ -9,7 +9,11 @@ shift || true
 defines=("$@")
 
 kit=${FLOW_HOME:?FLOW_HOME must point at the flow}/platforms/asap7/verilog
-rtl=(rtl/cad_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/cad_pkg.sv$' | sort))
+
+# BENCH_PATCH names a fault to plant in a copy of the RTL
+. tb/plant_fault.sh
+plant_fault "${BENCH_PATCH:-}" "$build" || exit 1
+rtl=("$rtl_dir/cad_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v '/cad_pkg.sv$' | sort))
 
 # ---- build ----
 # TB_NO_BUILD=1 runs the bench already built in the folder
@@ -31,10 +35,16 @@ if [ -z "${TB_NO_BUILD:-}" ]; then
 fi
 
 # ---- runs ----
+# BENCH_ONLY names one line of tb/bench_runs.txt to run alone
 failed=0
+ran=0
 total=0
 while read -r line; do
   case "$line" in ''|'#'*) continue ;; esac
+  if [ -n "${BENCH_ONLY:-}" ] && [ "$line" != "$BENCH_ONLY" ]; then
+    continue
+  fi
+  ran=$((ran + 1))
   name=$(echo "$line" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[^A-Za-z0-9_=,]/_}.log"
   start=$(date +%s.%N)
@@ -52,4 +62,8 @@ while read -r line; do
   printf '%-48s %s %7.2f s  %s\n' "$line" "$result" "$seconds" "$(grep -m 1 -E 'BENCH FAIL|FIGURE hit' "$log")"
 done < tb/bench_runs.txt
 printf 'total simulation time %.2f s, %d runs failed\n' "$total" "$failed"
+if [ "$ran" -eq 0 ]; then
+  echo "bench: no run ${BENCH_ONLY:-} in tb/bench_runs.txt"
+  exit 1
+fi
 [ "$failed" -eq 0 ]

@@ -2,7 +2,7 @@
 # tb.mk  Vectors, reference model tests and testbench runs
 # ============================================================================
 
-.PHONY: vectors model-test bench bench-depths coverage fourstate
+.PHONY: vectors model-test bench bench-depths bench-bad coverage fourstate
 
 vectors:
 	python3 model/gen_vectors.py
@@ -15,6 +15,18 @@ bench:
 
 bench-depths:
 	tests/test_depths.sh
+
+# The regs run on RTL whose APB side returns to idle while the acknowledge is
+# still high: a back-to-back access then takes 4 wait states, and the bench's
+# wait-state check must fail on it
+BENCH_BAD_OUT ?= build/tb/drain_on_ack
+
+bench-bad:
+	! BENCH_PATCH=tests/cases/bench_drain_on_ack.patch BENCH_ONLY=+test=regs \
+	    tb/run_bench.sh $(BENCH_BAD_OUT) > $(BENCH_BAD_OUT).txt 2>&1
+	grep -q '^BENCH FAIL apb: read at 01c took 4 wait states, expected 5 (setup phase directly after' \
+	    $(BENCH_BAD_OUT)/test=regs.log
+	@echo "bench-bad: planted drain fault caught by the wait-state check"
 
 # ---------------------------------------------------------------------------
 # Coverage of both levels

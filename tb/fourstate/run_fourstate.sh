@@ -14,16 +14,10 @@ mkdir -p "$build"
 
 # ---- sources ----
 # FOURSTATE_PATCH names a fault to plant in a copy of the RTL
-rtl_dir=rtl
-if [ -n "${FOURSTATE_PATCH:-}" ]; then
-  rm -rf "$build/patched"
-  mkdir -p "$build/patched"
-  cp -r rtl "$build/patched/"
-  if ! patch -s -p1 -d "$build/patched" < "$FOURSTATE_PATCH"; then
-    echo "FOURSTATE FAIL $FOURSTATE_PATCH does not apply to rtl/"
-    exit 1
-  fi
-  rtl_dir=$build/patched/rtl
+. tb/plant_fault.sh
+if ! plant_fault "${FOURSTATE_PATCH:-}" "$build"; then
+  echo "FOURSTATE FAIL planted fault"
+  exit 1
 fi
 rtl=$(echo "$rtl_dir/cad_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v '/cad_pkg.sv$' | sort))
 

@@ -22,8 +22,9 @@ bench-depths:
 BENCH_BAD_OUT ?= build/tb/drain_on_ack
 
 bench-bad:
+	mkdir -p $(BENCH_BAD_OUT)
 	! BENCH_PATCH=tests/cases/bench_drain_on_ack.patch BENCH_ONLY=+test=regs \
-	    tb/run_bench.sh $(BENCH_BAD_OUT) > $(BENCH_BAD_OUT).txt 2>&1
+	    tb/run_bench.sh $(BENCH_BAD_OUT) > $(BENCH_BAD_OUT)/runs.txt 2>&1
 	grep -q '^BENCH FAIL apb: read at 01c took 4 wait states, expected 5 (setup phase directly after' \
 	    $(BENCH_BAD_OUT)/test=regs.log
 	@echo "bench-bad: planted drain fault caught by the wait-state check"

@@ -7,17 +7,18 @@
 # round had read +20.8 ps, and 26 pins over the slew limit at FF. This round
 # reads the rerouted database with its own extraction, repairs slew,
 # capacitance, setup and hold once more, and routes again only the nets
-# that it changed; every other wire stays as it is. 7_final's threshold
-# trim then takes up what is left without a new wire.
+# that it changed and the trunk's; every other wire stays as it is.
+# 7_final's threshold trim then takes up what is left without a new wire.
 #
 # Run: env BLOCK=cad_top flow/cad_top/post_route.sh OPENROAD_COMMAND...
 # A first session (POST_ROUTE_MODE=shift) repairs hold in shift mode and
 # writes 7_3_eco_shift.odb. The functional session reads it, repairs,
-# writes 7_3_eco_repaired.odb with the trunk's wires fixed, then routes in
-# place. Routed in place, the detailed router can stop on a pin without an
-# access point on a cell that the repair did not touch (DRT-1231: on run
-# r32's routed top, the scan enable pin of u_ret_xbar.ret_data[383] in the
-# third pass), as it did in the partition's ECO route of runs r19 and r21.
+# takes up the wires of the trunk's nets too, writes 7_3_eco_repaired.odb,
+# then routes in place. Routed in place, the detailed router can stop on a
+# pin without an access point on a cell that the repair did not touch
+# (DRT-1231: on run r32's routed top, the scan enable pin of
+# u_ret_xbar.ret_data[383] in the third pass), as it did in the
+# partition's ECO route of runs r19 and r21.
 # A further session then reads the repaired database, takes away the wires
 # of the nets on the pins that the router named as well, and routes in
 # place again (POST_ROUTE_PINS, up to two such sessions). On a copy of the
@@ -70,109 +71,6 @@ proc open_nets {spef} {
         error "the annotation report of $spef counts $count partially annotated drivers and lists [llength $nets]"
     }
     return [lsort -unique $nets]
-}
-
-# The wire of a net encoded again, shape for shape, with every path FIXED,
-# so that the detailed router keeps it as it is and routes the other nets
-# round it. The route in place of run r33 took up parts of two nets of the
-# core_clk H-tree to clear violations near them and left both open
-# (core_clk_split_net and core_clk_branch_west_net, on the trunk's
-# non-default rule), and a route in place of those two nets, on a copy of
-# that database, opened the trunk net before them (core_clk_trunk_3_net).
-# On run r32's rerouted database the trunk's seven nets so encoded wrote a
-# DEF that differs from the original in the word FIXED alone. The opcodes
-# are those of the wire decoder: 0 path, 1 junction, 2 short, 3 virtual
-# wire, 4 point, 5 point with extension, 6 via, 7 technology via, 8 patch,
-# 9 and 10 pins, 11 rule.
-proc fix_net_wire {net} {
-    # The decoder cannot hand a patch's offsets to Tcl; they are read from
-    # the wire's own encoding, where each patch is an opcode 14 (the codec's
-    # rectangle) and three operands, in the decoder's order.
-    set wire [$net getWire]
-    set rects {}
-    for {set i 0} {$i < [$wire length]} {incr i} {
-        if {([$wire getOpcode $i] & 0x1F) == 14} {
-            lappend rects [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
-        }
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ops {}
-    set end $::odb::dbWireDecoder_END_DECODE
-    while {[set op [$decoder next]] != $end} {
-        switch $op {
-            0 - 1 - 2 - 3 {
-                set rule NULL
-                if {$op == 0} {
-                    set entry [list $op [$decoder getLayer]]
-                } elseif {$op == 1} {
-                    set entry [list $op [$decoder getJunctionValue]]
-                } else {
-                    set entry [list $op [$decoder getJunctionValue] [$decoder getLayer]]
-                }
-                if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
-                    $decoder next
-                    set rule [$decoder getRule]
-                }
-                lappend ops [list {*}$entry $rule]
-            }
-            4 {lappend ops [list $op [$decoder getJunctionId] {*}[$decoder getPoint]]}
-            5 {lappend ops [list $op [$decoder getJunctionId] {*}[$decoder getPoint_ext]]}
-            6 {lappend ops [list $op [$decoder getJunctionId] [$decoder getVia]]}
-            7 {lappend ops [list $op [$decoder getJunctionId] [$decoder getTechVia]]}
-            8 {
-                if {![llength $rects]} {
-                    error "wire of [$net getName]: more patches decoded than encoded"
-                }
-                set rects [lassign $rects rect]
-                lappend ops [list $op {*}$rect]
-            }
-            9 {lappend ops [list $op [$decoder getITerm]]}
-            10 {lappend ops [list $op [$decoder getBTerm]]}
-            default {error "wire of [$net getName]: opcode $op not read"}
-        }
-    }
-    if {[llength $rects]} {
-        error "wire of [$net getName]: fewer patches decoded than encoded"
-    }
-    set encoder [odb::dbWireEncoder]
-    $encoder begin [$net getWire]
-    set ids [dict create]
-    foreach entry $ops {
-        set rest [lassign $entry op]
-        switch $op {
-            0 - 1 - 2 - 3 {
-                # A path from a junction takes the junction's layer.
-                set rule [lindex $rest end]
-                set operands [lrange $rest 0 end-1]
-                if {$op != 0} {
-                    lset operands 0 [dict get $ids [lindex $operands 0]]
-                }
-                set command [lindex {newPath newPath newPathShort newPathVirtualWire} $op]
-                if {$rule eq "NULL"} {
-                    $encoder $command {*}$operands FIXED
-                } else {
-                    $encoder $command {*}$operands FIXED $rule
-                }
-            }
-            4 - 5 {
-                set rest [lassign $rest jid]
-                dict set ids $jid [$encoder addPoint {*}$rest]
-            }
-            6 {
-                lassign $rest jid via
-                dict set ids $jid [$encoder addVia $via]
-            }
-            7 {
-                lassign $rest jid via
-                dict set ids $jid [$encoder addTechVia $via]
-            }
-            8 {$encoder addRect {*}$rest}
-            9 {$encoder addITerm {*}$rest}
-            10 {$encoder addBTerm {*}$rest}
-        }
-    }
-    $encoder end
 }
 
 # The load pins over their slew limit, as the timer's report lists them;
@@ -499,14 +397,29 @@ if {$full_route || $retry_pins ne ""} {
         if {$unrouted == 0} {
             post_route_detail_and_write 0
         } else {
-            set fixed 0
+            # The trunk's seven nets, the only ones on a non-default rule,
+            # lose their wires as well and are routed again from their
+            # guides with the changed nets. Left in place, the route in
+            # place of run r33 cut two of them; encoded FIXED, as in run
+            # r34, they stayed whole, but the router's rule checker passes
+            # over FIXED wires, and six new wires beside them came out
+            # closer than the 72 nm that the LEF's spacing table asks of a
+            # wire as wide as the trunk's (M6 spacing at sign-off). Routed
+            # by the router, they are held to their rule and the others to
+            # them, as in the full reroute before this round.
+            set trunk_nets {}
             foreach net [$block getNets] {
-                if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-                    fix_net_wire $net
-                    incr fixed
+                if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+                if {[llength [$net getGuides]] == 0} {
+                    error "trunk net [$net getName] has no global route guides to be routed again on"
                 }
+                odb::dbWire_destroy [$net getWire]
+                lappend trunk_nets [$net getName]
             }
-            flow_figure post_route_fixed_trunk_nets $fixed
+            if {[llength $trunk_nets] != 7} {
+                error "found [llength $trunk_nets] routed nets on a non-default rule, not the trunk's 7: $trunk_nets"
+            }
+            flow_figure post_route_trunk_nets_rerouted [llength $trunk_nets]
             write_db $out/7_3_eco_repaired.odb
             post_route_detail_and_write
         }

@@ -220,6 +220,130 @@ foreach port $ports {x y} $pins sinks $region_sinks {
     incr index
 }
 
+# ----------------------------------------------------------------------------
+# Shift clock to the partitions
+# ----------------------------------------------------------------------------
+# In shift a partition takes scan_clk at two pins: at core_clk through the
+# root mux and the H-tree, and at scan_clk for its lane clock muxes. Its
+# shift constraints clock both pins at the same time. Left to the
+# placement's repair, the scan_clk net to the partitions was one chain of
+# buffers from the port past port 0 to port 3: on the first global route of
+# run r35 at FF it reached the four scan_clk pins at 154, 257, 512 and
+# 577 ps, where the core_clk pins took scan_clk at 201 to 208 ps, and shift
+# hold into the scan inputs of ports 2 and 3 read down to -89.3 ps before
+# repair. Read flat, the same skew made the lane flops of port 2 the
+# latest shift sinks of the die (run r34: -43.6 ps into
+# u_port2/u_lane3.u_read_gray_sync.stage1_q[0], the first flop of a
+# partition chain). The scan_clk pins now hang on a second trunk and H-tree
+# of the same buffers, rule and layers, from the net behind the port's
+# input buffer that feeds the root mux, with a leaf beside each scan_clk
+# pin; its rise takes the next free column east of the core_clk trunk's.
+# The old chain's buffers go with their nets. Each scan leaf is delayed
+# below to its partition's core_clk pin once the shift constraints are
+# read (end of this stage).
+proc scan_clk_source {bterm} {
+    set net [$bterm getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $net
+}
+
+# A net left without a load loses its driver, if that is a buffer, and the
+# buffer's input net is judged in turn.
+proc prune_unloaded {net} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set inst [$driver getInst]
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $next
+    }
+    return $removed
+}
+
+set scan_bterm [$block findBTerm scan_clk]
+if {$scan_bterm eq "NULL"} {
+    error "the top has no scan_clk port"
+}
+set scan_source [scan_clk_source $scan_bterm]
+set scan_pins {}
+set old_scan_nets {}
+foreach port $ports {
+    set iterm [[$block findInst $port] findITerm scan_clk]
+    set box [$iterm getBBox]
+    lappend scan_pins [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]
+    if {[$iterm getNet] eq "NULL"} {
+        error "$port/scan_clk is on no net"
+    }
+    lappend old_scan_nets [[$iterm getNet] getName]
+    $iterm disconnect
+}
+set scan_split_x [expr {([lindex $scan_pins 2] + [lindex $scan_pins 4]) / 2}]
+set scan_west_x  [expr {([lindex $scan_pins 0] + [lindex $scan_pins 2]) / 2}]
+set scan_east_x  [expr {([lindex $scan_pins 4] + [lindex $scan_pins 6]) / 2}]
+set scan_rise_x  [free_column $block $trunk_wire_layer $rise_x]
+set scan_length  [expr {$rise + $scan_split_x - $scan_rise_x}]
+set scan_segments [expr {int(ceil([ord::dbu_to_microns $scan_length] / $trunk_repeat))}]
+flow_figure scan_trunk_rise_x_um [format %.2f [ord::dbu_to_microns $scan_rise_x]]
+flow_figure scan_trunk_um [format %.0f [ord::dbu_to_microns $scan_length]]
+
+set net $scan_source
+set scan_trunk_nets {}
+for {set index 0} {$index < $scan_segments} {incr index} {
+    set along [expr {$index * $scan_length / $scan_segments}]
+    if {$along <= $rise} {
+        set x $scan_rise_x
+        set y [expr {$root_y + $along}]
+    } else {
+        set x [expr {$scan_rise_x + $along - $rise}]
+        set y $htree_y
+    }
+    set net [add_clock_buffer scan_clk_trunk_[expr {$index + 1}] $trunk_buffer $x $y $net]
+    lappend scan_trunk_nets $net
+}
+set scan_split [add_clock_buffer scan_clk_split $trunk_buffer $scan_split_x $htree_y $net]
+set scan_west  [add_clock_buffer scan_clk_branch_west $trunk_buffer $scan_west_x $htree_y $scan_split]
+set scan_east  [add_clock_buffer scan_clk_branch_east $trunk_buffer $scan_east_x $htree_y $scan_split]
+lappend scan_trunk_nets $scan_split $scan_west $scan_east
+set index 0
+foreach port $ports {x y} $scan_pins {
+    set branch [expr {$index < 2 ? $scan_west : $scan_east}]
+    set leaf [add_clock_buffer scan_clk_leaf_$port $trunk_buffer $x $htree_y $branch]
+    [[$block findInst $port] findITerm scan_clk] connect $leaf
+    incr index
+}
+# The old nets are found by name, since pruning one can remove another.
+set pruned 0
+foreach name $old_scan_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        incr pruned [prune_unloaded $net]
+    }
+}
+flow_figure scan_trunk_repeaters $scan_segments
+flow_figure scan_chain_buffers_removed $pruned
+lappend trunk_nets {*}$scan_trunk_nets
+
 # The deck allows no M4 to M7 width that is an even multiple of the layer's
 # minimum, and twice the width on M6 left 12 M6.W.3 markers on the trunk
 # (run r18). The trunk takes three times the width and twice the spacing.
@@ -227,6 +351,7 @@ foreach port $ports {x y} $pins sinks $region_sinks {
 # clock pins, keep the default rule: with the trunk's rule, the detailed
 # route ended on one M6 spacing marker between u_port0's leaf net and the
 # partition's blockage beside its pin, unmended in 60 passes (run r27).
+# The scan_clk trunk and H-tree above take the same rule.
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -759,4 +884,51 @@ report_clock_skew > $reports/4_cts_skew.txt
 report_clock_latency > $reports/4_cts_latency.txt
 report_setup_figures cts
 check_constrained $reports/4_cts_check_setup.txt
+# ----------------------------------------------------------------------------
+# Shift clock: scan leaves against the core_clk pins
+# ----------------------------------------------------------------------------
+# The shift constraints are read over the functional ones, which held the
+# partitions' scan_clk pins low; nothing after this section times the
+# functional mode. A scan leaf whose partition takes scan_clk at its
+# scan_clk pin earlier than at its core_clk pin gets delay buffers ahead of
+# it, each worth the branch step, until the two lie within half a step.
+proc scan_pin_gaps {ports} {
+    set gaps {}
+    foreach port $ports {
+        set core [clock_arrival $port/core_clk]
+        set scan [clock_arrival $port/scan_clk]
+        if {$core == -Inf || $scan == -Inf} {
+            error "scan_clk reaches $port/core_clk at $core ps and $port/scan_clk at $scan ps in shift"
+        }
+        lappend gaps [expr {$core - $scan}]
+    }
+    return $gaps
+}
+read_checked_sdc $sdc_shift
+unset_case_analysis [get_pins u_port*/scan_clk]
+set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
+flow_figure scan_pin_gaps_before_ps [join [lmap gap [scan_pin_gaps $ports] {format %.1f $gap}] " "]
+set scan_delays 0
+for {set round 0} {$round < $delay_buffers_max} {incr round} {
+    set changed 0
+    foreach port $ports gap [scan_pin_gaps $ports] {
+        if {$gap > $step / 2} {
+            incr scan_delays
+            delay_ahead [$block findInst scan_clk_leaf_$port] $delay_buffer scan_clk_leaf_delay_$scan_delays
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+flow_figure scan_leaf_delay_buffers $scan_delays
+foreach port $ports gap [scan_pin_gaps $ports] {
+    flow_figure scan_clk_pin_${port}_ps [format "%.1f (core_clk pin %.1f, gap %.1f)" \
+        [clock_arrival $port/scan_clk] [clock_arrival $port/core_clk] $gap]
+}
+detailed_placement
+check_placement -verbose
+
 write_db $out/4_1_cts.odb

@@ -397,27 +397,31 @@ if {$full_route || $retry_pins ne ""} {
         if {$unrouted == 0} {
             post_route_detail_and_write 0
         } else {
-            # The trunk's seven nets, the only ones on a non-default rule,
-            # lose their wires as well and are routed again from their
-            # guides with the changed nets. Left in place, the route in
-            # place of run r33 cut two of them; encoded FIXED, as in run
-            # r34, they stayed whole, but the router's rule checker passes
-            # over FIXED wires, and six new wires beside them came out
-            # closer than the 72 nm that the LEF's spacing table asks of a
-            # wire as wide as the trunk's (M6 spacing at sign-off). Routed
-            # by the router, they are held to their rule and the others to
-            # them, as in the full reroute before this round.
+            # The nets of the core_clk and scan_clk trunks and H-trees, the
+            # only ones on a non-default rule, lose their wires as well and
+            # are routed again from their guides with the changed nets.
+            # Left in place, the route in place of run r33 cut two of them;
+            # encoded FIXED, as in run r34, they stayed whole, but the
+            # router's rule checker passes over FIXED wires, and six new
+            # wires beside them came out closer than the 72 nm that the
+            # LEF's spacing table asks beside a wire as wide as the trunk's
+            # (M6 spacing at sign-off). Routed by the router, they are held
+            # to their rule and the others to them, as in the full reroute
+            # before this round.
             set trunk_nets {}
             foreach net [$block getNets] {
                 if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+                if {![regexp {^(core|scan)_clk_} [$net getName]]} {
+                    error "net [$net getName] has a non-default rule but is no trunk net"
+                }
                 if {[llength [$net getGuides]] == 0} {
                     error "trunk net [$net getName] has no global route guides to be routed again on"
                 }
                 odb::dbWire_destroy [$net getWire]
                 lappend trunk_nets [$net getName]
             }
-            if {[llength $trunk_nets] != 7} {
-                error "found [llength $trunk_nets] routed nets on a non-default rule, not the trunk's 7: $trunk_nets"
+            if {![llength $trunk_nets]} {
+                error "found no routed trunk net on a non-default rule"
             }
             flow_figure post_route_trunk_nets_rerouted [llength $trunk_nets]
             write_db $out/7_3_eco_repaired.odb

@@ -887,9 +887,11 @@ check_constrained $reports/4_cts_check_setup.txt
 # ----------------------------------------------------------------------------
 # Shift clock: scan leaves against the core_clk pins
 # ----------------------------------------------------------------------------
-# The shift constraints are read over the functional ones, which held the
-# partitions' scan_clk pins low; nothing after this section times the
-# functional mode. A scan leaf whose partition takes scan_clk at its
+# The functional constraints stay loaded, with the shift mode's clock and
+# test controls set over them (the shift SDC itself cannot be read over
+# them: OpenSTA cannot replace an input delay with a reference pin), and
+# the partitions' scan_clk pins, which they hold low, freed; nothing after
+# this section times the functional mode. A scan leaf whose partition takes scan_clk at its
 # scan_clk pin earlier than at its core_clk pin gets delay buffers ahead of
 # it, each worth the branch step, until the two lie within half a step.
 proc scan_pin_gaps {ports} {
@@ -904,7 +906,9 @@ proc scan_pin_gaps {ports} {
     }
     return $gaps
 }
-read_checked_sdc $sdc_shift
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
 unset_case_analysis [get_pins u_port*/scan_clk]
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max

@@ -235,9 +235,14 @@ foreach port $ports {x y} $pins sinks $region_sinks {
 # latest shift sinks of the die (run r34: -43.6 ps into
 # u_port2/u_lane3.u_read_gray_sync.stage1_q[0], the first flop of a
 # partition chain). The scan_clk pins now hang on a second trunk and H-tree
-# of the same buffers, rule and layers, from the net behind the port's
-# input buffer that feeds the root mux, with a leaf beside each scan_clk
-# pin; its rise takes the next free column east of the core_clk trunk's.
+# of the same buffers and layers, from the net behind the port's input
+# buffer that feeds the root mux, with a leaf beside each scan_clk pin; its
+# rise takes the next free column east of the core_clk trunk's. It keeps
+# the default rule: with the core_clk trunk's rule as well, global routing
+# ended with 626 overflows on M6 and M7 in the band where both H-trees run
+# east of 190 um (first build of run r35 with this tree). Shift runs at
+# 100 MHz, and the leaves are balanced on the stage's estimate, which
+# knows no rule either.
 # The old chain's buffers go with their nets. Each scan leaf is delayed
 # below to its partition's core_clk pin once the shift constraints are
 # read (end of this stage).
@@ -308,7 +313,6 @@ flow_figure scan_trunk_rise_x_um [format %.2f [ord::dbu_to_microns $scan_rise_x]
 flow_figure scan_trunk_um [format %.0f [ord::dbu_to_microns $scan_length]]
 
 set net $scan_source
-set scan_trunk_nets {}
 for {set index 0} {$index < $scan_segments} {incr index} {
     set along [expr {$index * $scan_length / $scan_segments}]
     if {$along <= $rise} {
@@ -319,12 +323,10 @@ for {set index 0} {$index < $scan_segments} {incr index} {
         set y $htree_y
     }
     set net [add_clock_buffer scan_clk_trunk_[expr {$index + 1}] $trunk_buffer $x $y $net]
-    lappend scan_trunk_nets $net
 }
 set scan_split [add_clock_buffer scan_clk_split $trunk_buffer $scan_split_x $htree_y $net]
 set scan_west  [add_clock_buffer scan_clk_branch_west $trunk_buffer $scan_west_x $htree_y $scan_split]
 set scan_east  [add_clock_buffer scan_clk_branch_east $trunk_buffer $scan_east_x $htree_y $scan_split]
-lappend scan_trunk_nets $scan_split $scan_west $scan_east
 set index 0
 foreach port $ports {x y} $scan_pins {
     set branch [expr {$index < 2 ? $scan_west : $scan_east}]
@@ -342,7 +344,6 @@ foreach name $old_scan_nets {
 }
 flow_figure scan_trunk_repeaters $scan_segments
 flow_figure scan_chain_buffers_removed $pruned
-lappend trunk_nets {*}$scan_trunk_nets
 
 # The deck allows no M4 to M7 width that is an even multiple of the layer's
 # minimum, and twice the width on M6 left 12 M6.W.3 markers on the trunk
@@ -351,7 +352,6 @@ lappend trunk_nets {*}$scan_trunk_nets
 # clock pins, keep the default rule: with the trunk's rule, the detailed
 # route ended on one M6 spacing marker between u_port0's leaf net and the
 # partition's blockage beside its pin, unmended in 60 passes (run r27).
-# The scan_clk trunk and H-tree above take the same rule.
 create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]

@@ -397,9 +397,9 @@ if {$full_route || $retry_pins ne ""} {
         if {$unrouted == 0} {
             post_route_detail_and_write 0
         } else {
-            # The nets of the core_clk and scan_clk trunks and H-trees, the
-            # only ones on a non-default rule, lose their wires as well and
-            # are routed again from their guides with the changed nets.
+            # The nets of the core_clk trunk and H-tree, the only ones on a
+            # non-default rule, lose their wires as well and are routed
+            # again from their guides with the changed nets.
             # Left in place, the route in place of run r33 cut two of them;
             # encoded FIXED, as in run r34, they stayed whole, but the
             # router's rule checker passes over FIXED wires, and six new
@@ -411,7 +411,7 @@ if {$full_route || $retry_pins ne ""} {
             set trunk_nets {}
             foreach net [$block getNets] {
                 if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-                if {![regexp {^(core|scan)_clk_} [$net getName]]} {
+                if {![regexp {^core_clk_} [$net getName]]} {
                     error "net [$net getName] has a non-default rule but is no trunk net"
                 }
                 if {[llength [$net getGuides]] == 0} {

@@ -14,9 +14,10 @@ source constraints/cad_top/func.sdc
 # ----------------------------------------------------------------------------
 # scan_mode is left free so that both inputs of every clock mux pass, and
 # scan_clk, held low at the partitions in the functional constraints,
-# becomes a clock. scan_en
-# stays low, as in the partitions' views.
+# becomes a clock. scan_en is left free too, as in the partitions' views,
+# so that the scan leg of each scan mux passes.
 unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_pins u_port*/scan_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]

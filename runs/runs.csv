@@ -84,3 +84,6 @@ r33,6fa46fc,cad_port,rebuild from synthesis and make signoff-port --record,0.009
 r33,6cc11a3,cad_top,rebuild with the post-route round; sign-off not recorded,0.0044,0.0,-0.0451,0,0,,ECO round -92.9 to +20.8 ps; reroute 54.6 min; post-route round -31.3 to -21.5 ps (42 cells; route in place 0 violations but 2 H-tree nets open); trim +4.4 ps; final shift session aborted (OpenSTA); SIGNOFF FAIL (23 pass; routing lvs parasitics slack exceptions record); IR 1.04%/1.32%; 218.8 mW
 r34a,6821398,cad_top,7_3_eco and 7_final from run r33's rerouted database,0.0057,0.0,-0.0166,0,0,,post-route round with shift session (margin 10 ps; 59 cells); trunk nets FIXED; route in place 0 violations in 7 passes; no open net; -16.8 ps after the round and +5.7 ps after the trim; shift hold -16.6 ps at FF at u_port2/scan_in[2]; not signed off
 r34,702967e,cad_top,7_3_eco and 7_final from run r33's rerouted database,0.003,0.0,0.0024,0,0,,shift session with 25 ps more hold uncertainty on the partition clock pins (65 cells); functional round 78 cells; route in place 0 violations in 5 passes (15.4 min); no open net; trim 14 swaps; SIGNOFF FAIL on stale pending rows and 6 M6 spacing markers beside the fixed trunk (24 pass); IR 1.04%/1.32%; 218.9 mW
+r35a,aa92b27,cad_top,rebuild from synthesis with the trunk routed again in the post-route round,,,,0,0,,post-route round 78 cells; trunk's 7 nets taken up and routed again with 307 nets; 0 violations and no open net (26.5 min); routing check of the final layout 0 markers; flat shift hold -45.4 ps at FF into u_port2/u_lane3.u_read_gray_sync.stage1_q[0] through u_port2/scan_in[3]; views without an arc at scan_in[3]; not signed off
+r35,00d5a05,cad_port,rebuild from synthesis and make signoff run,0.0097,0.0,0.0021,0,0,,repeats run r33; SIGNOFF PASS (29); IR 0.57%; 25.6 mW
+r35,e2f517e,cad_top,rebuild from the tree with a scan_clk tree and views with scan_en free; sign-off --record,0.0038,0.0,0.0024,0,0,,scan_clk pins 296 to 357 ps at FF on global route (core_clk pins 210 to 213 ps); global route 7.5 min; ECO round 595 cells; reroute 44.4 min; post-route round 58 cells and 16 slew buffers with the trunk routed again (one retry for DRT-1231); trim 31 swaps; SIGNOFF OPEN (28 pass; open electrical on port_buffers); routing 0 markers; IR 1.32%; 218.7 mW

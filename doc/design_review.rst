@@ -8,8 +8,8 @@ Bolsover-CAD Design Review Table
 The plan was reviewed before design work against the Statement of work. Each
 finding below was shown by a concrete case worked through the plan. The plan
 was then changed as the fix column says. A second reading of the plan later
-added findings R12 to R15, the routed top's sign-off added R16 and R17, and
-that of run r27 added R18 and R19.
+added findings R12 to R15, the routed top's sign-off added R16 and R17,
+that of run r27 added R18 and R19, and run r35 added R20 and R21.
 The last column names the test or run that covers each finding. Bench runs
 are the runs of the top-level testbench, and case files are the directed
 inputs in ``tests/cases``.
@@ -107,6 +107,25 @@ R19    medium     The partition's timing views, written in          The final vi
                   (r27).                                            the flow's check_setup reads, stay functional
                                                                     (r31; r28 tried views of both modes at every
                                                                     stage).
+R20    high       The partitions' timing views are written with     The views leave ``scan_en`` free, as they leave   Flat timing in shift (``make
+                  ``scan_en`` held low, which makes the scan leg    ``scan_mode``, so that both legs of every scan    own-flat-timing``), and sign-off's shift
+                  of each asynchronously cleared flop's scan mux    mux pass; a clock gate whose test enable is       hold of the top, which now times the
+                  constant. The chain behind ``scan_in[3]``         free still passes the clock. The top's views do   partitions' ``scan_in[3]``
+                  starts at such a flop, so the views carry no arc  the same.
+                  at that pin, and the top's repairs and sign-off
+                  never time the path into it: read flat, it
+                  misses shift hold by 45.4 ps at FF in
+                  ``u_port2`` (the layout of run r34, rebuilt in
+                  r35).
+R21    medium     The partitions' ``scan_clk`` pins hang on the     A second trunk and H-tree of the trunk's buffers  The tree stage's figures
+                  placement's repair chain from the port past       carries ``scan_clk`` from behind the port's       (``scan_clk_pin_*``), and shift hold at
+                  port 0 to port 3, which reaches them at 154 to    input buffer to a leaf beside each partition's    sign-off and read flat
+                  577 ps at FF where their ``core_clk`` pins take   ``scan_clk`` pin, with delay buffers ahead of a
+                  ``scan_clk`` at 201 to 208 ps (first global       leaf that is early against its partition's
+                  route of run r35), so the lane chains of ports    ``core_clk`` pin on the tree stage's estimate.
+                  2 and 3 are the latest shift sinks, and hold
+                  into their scan inputs needs delay buffers along
+                  the top.
 =====  =========  ================================================  ================================================  ============================================
 
 
@@ -166,4 +185,12 @@ R18    On the routed top of r32 sign-off's IR check reads 1.05% on VDD
        and 1.35% on VSS at SS, within the top's 2%
 R19    Sign-off's constraint check of the top passes with nothing pending,
        and slack passes in both modes on the lane chains' pins (r31)
+R20    With views of free ``scan_en`` the same layout misses shift hold at
+       ``u_port2/scan_in[3]`` by 54.3 ps, where the flat reading gives
+       45.4 ps (r35a). On r35's layout, built with those views, flat shift
+       hold passes (+2.4 ps at FF), and so does sign-off's (+2.4 ps at FF)
+R21    The tree stage put the ``scan_clk`` pins within 12 ps of the
+       ``core_clk`` pins on its estimate; on r35's global route at FF they
+       came 86 to 146 ps after them, and shift hold passes at sign-off and
+       read flat (r35)
 =====  ======================================================================

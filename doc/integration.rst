@@ -38,20 +38,22 @@ target output and APB interfaces count from it (section 8.3).
 ==============================  ======  ==============  ==============  ==============
 Clock                           Corner  Earliest (ps)   Latest (ps)     Mean (ps)
 ==============================  ======  ==============  ==============  ==============
-``core_clk``                    SS      501.2           572.0           494.5
-``core_clk``                    FF      342.6           408.1           341.3
-``p<P>_l<L>_rx_clk``, all 16    SS      164.3           184.6           none
-``p<P>_l<L>_rx_clk``, all 16    FF      94.8            108.5           none
+``core_clk``                    SS      477.3           545.1           473.6
+``core_clk``                    FF      322.0           385.0           326.7
+``p<P>_l<L>_rx_clk``, all 16    SS      166.3           186.3           none
+``p<P>_l<L>_rx_clk``, all 16    FF      95.5            108.0           none
 ==============================  ======  ==============  ==============  ==============
 
-The figures come from run r29 (commit ``8453289``). The earliest and
-latest ``core_clk`` sinks are flops of the top; the partitions' flops lie
-between them (510.3 to 562.1 ps at SS). The mean is the one that the
-hand-off session computes for the port delays, on the top's views in a
-session of its own. It lies 6.7 ps before the earliest flop at SS, so the
-two readings do not count the same clock pins the same way; the
-difference was not traced further. In shift, the mean ``scan_clk`` arrival at the top is 571.0 ps
-at SS and 370.4 ps at FF.
+The figures come from run r35 (commit ``e2f517e``). The earliest
+``core_clk`` sinks are flops of ``u_port3`` and the latest a flop of the
+top (``u_miss``); the top's own flops take the clock at 479.7 to 545.1 ps
+at SS. The mean is the one that the hand-off session computes for the
+port delays, on the top's views in a session of its own; it lies 3.7 ps
+before the earliest flop at SS, so the two readings do not count the same
+clock pins the same way; the difference was not traced further. The lane
+clocks' earliest sinks are each lane's latest less its skew. In shift,
+the mean ``scan_clk`` arrival at the top is 554.6 ps at SS and 366.3 ps
+at FF.
 
 The lane inputs are timed from the lane clock at the pin, so the lanes have
 no mean arrival to align to.
@@ -251,8 +253,8 @@ Every flop of both levels is on one of 36 scan chains, and a chain never
 leaves its level or its clock domain. The chains are listed in the following
 table. The partition's lengths were measured by the project's scan shift
 simulation on its final netlist in run r18. The top's are those that its
-placement stage stitched in run r22, after the registered fill FIFO head
-added 144 flops, and they have not yet been shifted on a final netlist. On
+tree stage stitches again by clock leaf; both levels' chains were shifted
+on the final netlists of run r35 (``make scan-port scan-top``). On
 each level they add up to its flop count (8,466 in each partition and
 11,915 in the top's own logic). ASAP7's scan flop has an inverting output, so some chains return the
 complement of what they were given.

@@ -27,7 +27,7 @@ the parser, deskew and ROB, and the window around its two register files in
 the south half. It is made by ``make picture``. The second shows the
 partition's GDS after its ECO round (run r32), M2 and M3 in blue, M4 in
 green, M5 in orange and the M6 supply straps in red; the lane strips carry
-the most M5. The third shows the top's GDS (run r34): the four partitions
+the most M5. The third shows the top's GDS (run r35): the four partitions
 along the north edge and the cache's memories in the south half, with the
 densest M5 and M6 wiring in the middle of the south half. The channels
 between the partitions carry the register bus nets that the global route
